@@ -451,7 +451,7 @@ frozen at these sizes:
 =============================== ==============================================
 item                            frozen size
 =============================== ==============================================
-die (``d2d_top``)               361.26 x 103.41 um, 37,715 um2
+die (``d2d_top``)               364.716 x 103.41 um, 37,715 um2 (the width the flow builds)
 partition (``d2d_link``)        74.304 x 92.88 um, core 0.54 um inside
 channels, outer to inner        4.032 um (west) and 3.984 um (east)
 hub region                      55.992 um wide, the full depth

@@ -36,13 +36,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LINK_LIB_FAST)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# Until the outline is frozen the die follows the partition's LEF: four
-# partitions, two 4 um channels, a 56 um hub and a 1.728 um margin at each
-# end wide, the 2.304 um strip, the partition and an 8 um north channel deep,
-# rounded up to whole sites and rows.
-LINK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LINK_LEF))
-DIE_SIZE := $(shell python3 -c 'import math, sys; w, h = map(float, sys.argv[1:]); \
-  print(round(math.ceil((4 * w + 8 + 56 + 2 * 1.728) / 0.054) * 0.054, 3), round(math.ceil((2.304 + h + 8) / 0.27) * 0.27, 3))' $(LINK_SIZE))
+# The outline is frozen (specification, "RTL freeze and the frozen
+# outline"): four partitions of 74.304 x 92.88 um, two 4 um channels, a
+# 56 um hub and a 1.728 um margin at each end wide, the 2.304 um strip, the
+# partition and an 8 um north channel deep, rounded up to whole sites
+# (0.054 um) and rows (0.27 um). The figures stand fixed here, so that a
+# change to the partition's abstract can't move the die; the floorplan
+# check compares the partition's LEF with them.
+DIE_SIZE := 364.716 103.41
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = 0 0 $(DIE_SIZE)
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
