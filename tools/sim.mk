@@ -1,4 +1,4 @@
-# Scan shift and four-state reset runs in Poppy (tools/README.rst)
+# Scan shift, four-state reset and gate-level latency runs in Poppy (tools/README.rst)
 
 POPPY ?= poppy
 THREADS ?= 4
@@ -35,7 +35,7 @@ define reset_run
 endef
 
 .PHONY: scan-shift scan-shift-d2d_link scan-shift-d2d_top scan-shift-case reset-sim reset-sim-rtl \
-  reset-sim-netlist reset-sim-case
+  reset-sim-netlist reset-sim-case latency-netlist
 
 scan-shift: scan-shift-d2d_link scan-shift-d2d_top
 
@@ -60,3 +60,41 @@ reset-sim-netlist:
 # RTL given by the caller (CASE_RTL, CASE_OUT), for tests/
 reset-sim-case:
 	$(call reset_run,--rtl $(CASE_RTL),$(CASE_OUT),$(POPPY_RTL))
+
+# The top-level bench's latency and NAK runs on both levels' final netlists
+# together, in four states from X, with the kit's cell models renamed for
+# each threshold voltage. Inner links are u_link1 and u_link2.
+LATENCY_BUILD ?= $(CHECKS_BUILD)/latency_netlist
+LATENCY_BENCH = tb/d2d_tb_pkg.sv tb/d2d_tb_far.sv tb/d2d_tb.sv
+LATENCY_PERIOD_NS ?= 0.909
+LATENCY_GOALS = $(shell $(PYTHON) -c 'import tomllib; \
+  goals = {goal["figure"]: goal.get("max") for goal in tomllib.load(open("signoff/d2d_top.limits.toml", "rb"))["goal"]}; \
+  print(goals["bench_request_latency_cycles"], goals["bench_nak_replay_cycles"])')
+
+latency-netlist:
+	rm -rf $(LATENCY_BUILD) && mkdir -p $(LATENCY_BUILD)
+	test -n "$(word 2,$(LATENCY_GOALS))"
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import netlist; \
+	  missing, _ = netlist.write_cell_models(netlist.used_cells(netlist.read_netlists(sys.argv[2:])), sys.argv[1]); \
+	  missing and sys.exit(f"no cell model for {missing}")' $(LATENCY_BUILD)/cells.v $(TOP_NETLIST) $(LINK_NETLIST)
+	for file in $(abspath $(LATENCY_BUILD)/cells.v $(wildcard models/*.v) rtl/d2d_pkg.sv $(LINK_NETLIST) \
+	  $(TOP_NETLIST) $(LATENCY_BENCH)); do echo $$file; done > $(LATENCY_BUILD)/files.f
+	status=0; \
+	for test in latency nak; do \
+	  $(POPPY_NETLIST) -f $(LATENCY_BUILD)/files.f --top tb +test=$$test +period_ns=$(LATENCY_PERIOD_NS) \
+	    > $(LATENCY_BUILD)/$$test.log 2>&1 || status=1; \
+	  test "$$(tail -1 $(LATENCY_BUILD)/$$test.log)" = "BENCH PASS" || { status=1; tail -5 $(LATENCY_BUILD)/$$test.log; }; \
+	done; \
+	awk -v latency_limit=$(word 1,$(LATENCY_GOALS)) -v nak_limit=$(word 2,$(LATENCY_GOALS)) -v status=$$status ' \
+	  /^latency link [0-9]+: read [0-9]+, write [0-9]+ cycles$$/ { \
+	    link = $$3 + 0; worst = ($$5 + 0 > $$7 + 0) ? $$5 + 0 : $$7 + 0; \
+	    if (link == 1 || link == 2) { inner = (worst > inner) ? worst : inner; inner_seen++ } \
+	    else { outer = (worst > outer) ? worst : outer; outer_seen++ } } \
+	  /^FIGURE nak_replay_cycles / { nak = $$3 + 0; nak_seen = 1 } \
+	  END { \
+	    if (inner_seen != 2 || outer_seen != 2 || !nak_seen) { print "latency-netlist: FAIL, figures missing from the logs"; exit 1 } \
+	    printf "request latency: inner links %d cycles, outer links %d cycles (limit %d)\n", inner, outer, latency_limit; \
+	    printf "NAK to first replayed beat: %d cycles (limit %d)\n", nak, nak_limit; \
+	    failed = status || inner > latency_limit || outer > latency_limit || nak > nak_limit; \
+	    print "latency-netlist: " (failed ? "FAIL" : "PASS"); exit failed }' \
+	  $(LATENCY_BUILD)/latency.log $(LATENCY_BUILD)/nak.log
