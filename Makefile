@@ -9,6 +9,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include flow/d2d_top/d2d_top.mk
 include tools/sim.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: help model designs ci ci-function ci-early ci-checks signoff
@@ -19,6 +20,9 @@ help:
 	@echo "make place-d2d_link / place-d2d_top   flow of one level through placement"
 	@echo "make layout-d2d_link  the partition from synthesis to GDS and its views"
 	@echo "make signoff        every level from a clean checkout, then sign-off"
+	@echo "make handoff        hand-off views of both levels in HANDOFF (build/handoff)"
+	@echo "make check-views    the views against the final layouts and a fresh timing run"
+	@echo "make latency-netlist  latency and NAK runs of the bench on both final netlists"
 
 # protocol models, outside CI
 model:
@@ -52,6 +56,7 @@ ci-early: top-synth
 ci-checks:
 	$(PYTHON) model/d2d_model.py selftest
 	$(PYTHON) tests/test_check_floorplan.py
+	$(PYTHON) tests/test_views.py
 	$(MAKE) --no-print-directory test-checks
 
 # starting utilization of the partition, on the floorplan that ci-d2d_link writes
@@ -75,7 +80,7 @@ signoff-d2d_top:
 
 signoff-checks:
 	status=0; \
-	for check in scan-shift reset-sim check-targets top-flat top-bus-plan; do \
+	for check in scan-shift reset-sim check-targets top-flat top-bus-plan check-views latency-netlist; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
