@@ -200,9 +200,9 @@ module d2d_top
   logic         ft3_replay_active;
   logic         ft3_link_error;
 
-  // scan chains: hub, then u_link1, then u_link0 for chains 0 to 3;
-  // u_link2, then u_link3 for chains 4 to 7. The hub's own segments are
-  // stitched in by the layout flow between scan_in[3:0] and u_link1.
+  // scan chains: u_link1, then u_link0 for chains 0 to 3; u_link2, then
+  // u_link3 for chains 4 to 7. The layout flow stitches the hub's own
+  // segments in at the end of every chain, in front of scan_out[7:0].
   logic [3:0] scan_link1_out;
   logic [3:0] scan_link2_out;
 

@@ -484,7 +484,7 @@ def check_top_buffers(design, config, targets, sizes):
 
 
 def check_top_scan(design, config, targets, sizes):
-    """Trace the hub's chains from scan_in[k] through SI and QN to u_link1's scan_in[k]."""
+    """Trace the hub's chains from the last partition's scan output through SI and QN to the port."""
     failures = []
     nets = design["nets"]
     net_of = {}
@@ -492,30 +492,48 @@ def check_top_scan(design, config, targets, sizes):
         for pin in pins:
             net_of.setdefault(pin, net)
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+
+    def loads(net):
+        """Pins that a net reaches through buffers alone."""
+        found, todo, seen = [], [net], set()
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if pin == "A" and design["components"].get(inst, {}).get("master", "").startswith("BUF"):
+                    following = net_of.get((inst, "Y"))
+                    if following is not None:
+                        todo.append(following)
+                else:
+                    found.append((inst, pin))
+        return found
+
     reached = set()
     for chain in range(targets["scan_chains"]):
-        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        link = "u_link0" if chain < 4 else "u_link3"
+        net = net_of.get((link, f"scan_out[{chain % 4}]"))
         end = None
         length = 0
         while net is not None and end is None:
-            pins = nets.get(net, [])
+            pins = loads(net)
             step = None
             for inst, pin in pins:
-                if inst == "u_link1" and pin == f"scan_in[{chain}]":
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
                     end = (inst, pin)
                 elif pin == "SI" and inst in scan_flops and inst not in reached:
-                    step = (inst, "QN")
-                elif pin == "A" and design["components"].get(inst, {}).get("master", "").startswith("BUF"):
-                    step = step or (inst, "Y")
+                    step = inst
             if end or step is None:
                 break
-            if step[1] == "QN":
-                reached.add(step[0])
-                length += 1
-            net = net_of.get(step)
+            reached.add(step)
+            length += 1
+            net = net_of.get((step, "QN"))
         print(f"scan: chain {chain} has {length} flops and ends at {end}")
-        if end != ("u_link1", f"scan_in[{chain}]"):
-            failures.append(f"chain {chain} does not reach u_link1's scan_in[{chain}]")
+        if end != ("PIN", f"scan_out[{chain}]"):
+            failures.append(f"chain {chain} from {link}'s scan_out[{chain % 4}] does not reach the port scan_out[{chain}]")
+        elif length == 0:
+            failures.append(f"chain {chain} holds no hub flop")
     missing = len(scan_flops - reached)
     if missing:
         failures.append(f"{missing} of {len(scan_flops)} scan flops are in no chain")
@@ -561,7 +579,7 @@ TARGETS["d2d_top"] = {
     "port_centre_um": 5.0,
     "buffer_distance_um": 5.0,
     "unbuffered_ports": {"clk", "ahb_htrans[0]"},
-    "scan_chains": 4,
+    "scan_chains": 8,
     "top_layer": "M7",
     "top_supply_layer": "M9",
 }

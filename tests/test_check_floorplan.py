@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check on a DEF excerpt, with hub_req_valid on the right and the wrong edge."""
+"""Floorplan check on DEF excerpts: pin sides of the partition, and the top's scan chains whole and cut."""
 import os
 import subprocess
 import sys
@@ -9,10 +9,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 
-def check(case):
+def check(case, level="d2d_link", only="pins"):
     return subprocess.run(
-        [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), "d2d_link",
-         "--def", os.path.join(CASES, case), "--only", "pins"],
+        [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), level,
+         "--def", os.path.join(CASES, case), "--only", only],
         capture_output=True, text=True, cwd=ROOT)
 
 
@@ -25,6 +25,17 @@ class PinSides(unittest.TestCase):
         result = check("d2d_link_pins_wrong_side.def")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("pin hub_req_valid is on the W edge, not E", result.stdout)
+
+
+class TopScan(unittest.TestCase):
+    def test_whole_chains_pass(self):
+        result = check("d2d_top_scan_good.def", "d2d_top", "scan")
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_cut_chain_fails(self):
+        result = check("d2d_top_scan_cut.def", "d2d_top", "scan")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("chain 5 from u_link3's scan_out[1] does not reach the port scan_out[5]", result.stdout)
 
 
 if __name__ == "__main__":

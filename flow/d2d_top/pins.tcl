@@ -29,8 +29,8 @@ proc pin_centre_x {iterm} {
 }
 
 # Link ports sit on the south edge, each right under the partition pin it
-# serves. Scan outputs and the scan inputs of u_link2 sit on the north edge
-# right over theirs.
+# serves. Scan inputs sit on the north edge right over theirs. The scan
+# outputs leave from the hub, whose flops close every chain.
 set central {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -38,7 +38,7 @@ foreach bterm [$block getBTerms] {
     set iterm [partition_pin $bterm]
     place_pin -pin_name $name -layer [pin_layer $iterm] \
       -location [list [pin_centre_x $iterm] 0.0] -force_to_die_boundary
-  } elseif {[string match scan_out* $name] || [regexp {^scan_in\[[4-7]\]$} $name]} {
+  } elseif {[string match scan_in* $name]} {
     set iterm [partition_pin $bterm]
     place_pin -pin_name $name -layer [pin_layer $iterm] \
       -location [list [pin_centre_x $iterm] $die_top] -force_to_die_boundary
