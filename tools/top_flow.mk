@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
   OPENROAD_EXE=$(TOP_PNR) NUM_CORES=$(TOP_THREADS) LINK_LEF=$(abspath $(LINK_LEF)) \
   LINK_LIB_SLOW="$(abspath $(LINK_LIB_SLOW))" LINK_LIB_FAST="$(abspath $(LINK_LIB_FAST))" \
-  LINK_GDS="$(abspath $(LINK_GDS))" CTS_ARGS="$(TOP_CTS_ARGS)" \
+  LINK_GDS="$(abspath $(LINK_GDS))" LINK_CLOCK="$(abspath $(LINK_CLOCK))" CTS_ARGS="$(TOP_CTS_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_global_route.tcl \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth/d2d_top.v
 
