@@ -22,3 +22,10 @@ file mkdir [file dirname $::env(VIEW_LIB)]
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner -library_name [file rootname [file tail $::env(VIEW_LIB)]] \
   -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
+
+# Mean clock arrival at the registers, for the level above to balance its
+# tree against: the view's clock tree paths give only the earliest and the
+# latest register.
+set arrival [open [file rootname $::env(VIEW_LIB)].clock w]
+puts $arrival [format %.2f [mean_clock_arrival clk]]
+close $arrival

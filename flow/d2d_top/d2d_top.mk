@@ -11,6 +11,7 @@ LINK_LIB_SLOW ?= $(wildcard build/d2d_link/views/d2d_link_SS.lib)
 LINK_LIB_FAST ?= $(wildcard build/d2d_link/views/d2d_link_FF.lib)
 LINK_LIB ?= $(LINK_LIB_SLOW)
 LINK_GDS ?= $(wildcard build/d2d_link/final/d2d_link.gds)
+LINK_CLOCK ?= $(wildcard build/d2d_link/views/d2d_link_SS.clock)
 TOP_RTL = rtl/d2d_pkg.sv $(wildcard rtl/common/*.sv rtl/hub/*.sv) rtl/link/d2d_link.sv rtl/d2d_top.sv
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/d2d_top/base
 

@@ -110,6 +110,81 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Partition clocks
+# The tree builder aligns a partition's latest register (its view's
+# max_clock_tree_path) with the hub's registers, which leaves the
+# partition's registers on average about 30 ps early at SS. Each partition's
+# clock pin gets delay buffers, the last one sized, until the arrival there
+# plus the partition's own mean arrival (from its SS view) is nearest the
+# hub's mean, so that port budgets on both sides count from one edge.
+set link_arrival [string trim [read [open $::env(LINK_CLOCK)]]]
+set hub_arrival [mean_clock_arrival clk slow]
+set delay_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+proc link_error {name link_arrival hub_arrival} {
+  return [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $link_arrival - $hub_arrival}]
+}
+
+foreach link [$block getInsts] {
+  if {[[$link getMaster] getName] ne "d2d_link"} {
+    continue
+  }
+  set name [$link getName]
+  set count 0
+  while {[link_error $name $link_arrival $hub_arrival] < -8.0} {
+    if {$count == 8} {
+      error "post_cts: $name/clk still early after $count buffers"
+    }
+    set before [link_error $name $link_arrival $hub_arrival]
+    set iterm [$link findITerm clk]
+    set feed [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "clkbuf_${name}_delay_$count"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_${name}_delay_$count"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr count
+
+    # The size that lands nearest the hub's mean; none if that is nearer.
+    set best ""
+    set best_error [expr {abs($before)}]
+    foreach master $delay_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set error [link_error $name $link_arrival $hub_arrival]
+      if {abs($error) < $best_error || $error < -8.0} {
+        set best $master
+        set best_error [expr {abs($error)}]
+      }
+      if {$error < -8.0} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      $iterm disconnect
+      $iterm connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+  }
+  utl::report [format "post_cts: %s clock at %.1f ps, registers %+.1f ps from the hub's mean of %.1f" \
+    $name [get_property [get_pins $name/clk] arrival_max_rise] [link_error $name $link_arrival $hub_arrival] $hub_arrival]
+}
+global_connect
+detailed_placement
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
