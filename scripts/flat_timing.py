@@ -60,9 +60,9 @@ def run_sta(args, mode, corner, folder):
     env.update({
         "FLAT_LIBS": " ".join(libraries(corner)),
         "FLAT_TOP_NETLIST": args.top_netlist,
-        "FLAT_TOP_SPEF": args.top_spef,
+        "FLAT_TOP_SPEF": args.top_spef.format(corner=corner),
         "FLAT_LINK_NETLIST": args.link_netlist,
-        "FLAT_LINK_SPEF": args.link_spef,
+        "FLAT_LINK_SPEF": args.link_spef.format(corner=corner),
         "FLAT_MODE": mode,
         "FLAT_GROUPS": " ".join(GROUPS),
         "FLAT_PATHS": str(args.paths),
@@ -140,10 +140,12 @@ def number(value, digits=1):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--top-netlist", default="build/d2d_top/final/d2d_top.v")
-    parser.add_argument("--top-spef", default="build/d2d_top/final/d2d_top.spef")
-    parser.add_argument("--link-netlist", default="build/d2d_link/final/d2d_link.v")
-    parser.add_argument("--link-spef", default="build/d2d_link/views/d2d_link_SS.spef")
+    # what sign-off timed: each level's netlist and its parasitics of the
+    # corner being timed
+    parser.add_argument("--top-netlist", default="build/signoff/d2d_top/layout/final.v")
+    parser.add_argument("--top-spef", default="build/signoff/d2d_top/parasitics/{corner}.spef")
+    parser.add_argument("--link-netlist", default="build/signoff/d2d_link/layout/final.v")
+    parser.add_argument("--link-spef", default="build/signoff/d2d_link/parasitics/{corner}.spef")
     parser.add_argument("--budgets", default="signoff/d2d_link.toml")
     parser.add_argument("--limits", default="signoff/d2d_top.limits.toml")
     parser.add_argument("--out", default="build/flat_timing")
@@ -154,7 +156,9 @@ def main(argv=None):
     parser.add_argument("--reuse", action="store_true", help="judge the logs of the last run again")
     args = parser.parse_args(argv)
 
-    for path in (args.top_netlist, args.top_spef, args.link_netlist, args.link_spef, args.budgets, args.limits):
+    files = [args.top_netlist, args.link_netlist, args.budgets, args.limits]
+    files += [spef.format(corner=corner) for spef in (args.top_spef, args.link_spef) for corner in args.corners]
+    for path in files:
         if not os.path.exists(path):
             print(f"flat timing: FAIL, no file {path}")
             return 1
