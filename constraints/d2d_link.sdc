@@ -62,10 +62,12 @@ if {$MODE ne "shift"} {
     set_output_delay {*}$outside -min 0 [bundle $prefix output]
   }
 
-  # link port
-  set_output_delay {*}$outside -max 430 [get_ports tx_*]
+  # Link port. The top's own budgets (360 and 410 ps) plus its port buffer,
+  # the strip's wire and the hold delay that the top adds at FF took up to
+  # 500 ps in flat timing at SS, in every placement.
+  set_output_delay {*}$outside -max 520 [get_ports tx_*]
   set_output_delay {*}$outside -min 0 [get_ports tx_*]
-  set_input_delay {*}$outside -max 470 [get_ports rx_*]
+  set_input_delay {*}$outside -max 520 [get_ports rx_*]
   set_input_delay {*}$outside -min 0 [get_ports rx_*]
 
   # reset and static
@@ -73,8 +75,9 @@ if {$MODE ne "shift"} {
   set_input_delay {*}$outside -max 450 [get_ports cfg_link_enable]
   set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_link_enable}]
 
-  # scan
-  set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+  # Scan. The top's 455 ps and its port buffer took up to 479 ps in flat
+  # timing at SS.
+  set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
   set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -191,7 +191,9 @@ The partition registers every bus, link and sideband port, so its budgets
 come from the path outside it. They are counted from the mean clock arrival
 at the port registers (``at_mean_arrival``), and the same set holds in all
 four placements. The period is 909 ps and the setup uncertainty 27 ps, which
-leaves 882 ps for a register-to-register path.
+leaves 882 ps for a register-to-register path. The figures in parentheses are
+the worst of the four placements in flat timing at SS on the top's layout of
+run ``d2d_top_route_13``, against each copy's own mean clock arrival.
 
 ============================ ======== ======== =================================================
 ports                        input    output   outside path
@@ -200,15 +202,17 @@ ports                        input    output   outside path
 ``ftout_*``                                    driving an outer copy's input register: two ports
                                                in series leave 882 - 2 x 422 = 38 ps for the
                                                4 um channel and the skew between the copies
-``tx_*``                     none     430 ps   the top's 360 ps, its port buffer (about 40 ps)
-                                               and 30 ps of skew between the partition and
-                                               the top's mean
-``rx_*``                     470 ps   none     the top's 410 ps, its port buffer and 30 ps
+``tx_*``                     none     520 ps   the top's 360 ps, its port buffer, the strip's
+                                               wire and the hold delay that the top adds at FF
+                                               (up to 500 ps in flat timing at SS)
+``rx_*``                     520 ps   none     the top's 410 ps and the same (up to 496 ps)
 ``rst_n``                    300 ps   none     the last stage of the reset pipeline in the
                                                north channel, then a fanout tree of about
                                                500 ps inside
+``scan_in``                  500 ps   none     the top's 455 ps and its port buffer (up to
+                                               479 ps)
 ``cfg_link_enable``,         450 ps   450 ps   the hub's enable register across the north
-``scan_in``, ``scan_out``                      channel, and the scan ports alike
+``scan_out``                                   channel, and the scan outputs alike
 shift mode, every port       3 ns     3 ns     at 10 ns, 4 ns are left for the top's wire
                                                between two partitions' scan ports
 ============================ ======== ======== =================================================

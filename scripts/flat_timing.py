@@ -92,6 +92,8 @@ def parse(log):
                 worst.update(setup=float(words[2]), hold=float(words[4]))
             elif words[0] == "CLOCK":
                 worst["period"] = float(words[1])
+            elif words[0] == "MEAN" and len(words) == 4:
+                worst.setdefault("mean", {})[words[1]] = float(words[2])
             elif words[0] in ("WORST_CROSSING", "WORST_ANY"):
                 section = ("crossing " if words[0] == "WORST_CROSSING" else "anywhere ") + words[1]
             elif section and len(words) >= 4 and "/" in words[0] and words[-1] in ("(MET)", "(VIOLATED)"):
@@ -99,8 +101,10 @@ def parse(log):
     return paths, worst, crossing
 
 
-def judge(paths, period, margin, table):
-    """Worst figures of each copy's bundle, in ps, and what fails."""
+def judge(paths, period, margin, table, mean):
+    """Worst figures of each copy's bundle, in ps, and what fails. Budgets
+    count from the copy's mean clock arrival at its flops, as its own
+    constraints count them."""
     rows, faults = [], []
     keys = sorted({(p["inst"], p["group"], p["direction"]) for p in paths})
     for inst, group, direction in keys:
@@ -111,11 +115,11 @@ def judge(paths, period, margin, table):
         entry = table.get(group, {})
         limits = entry.get("input_ns" if direction == "input" else "output_ns")
         if direction == "input":
-            # data arrives this long after the partition's own clock
-            outside = [p["arrival"] - p["capture"] for p in setup]
+            # data arrives this long after the partition's mean clock
+            outside = [p["arrival"] - mean[inst] for p in setup]
         else:
             # the rest of the cycle that the path outside the partition needs
-            outside = [period - margin - (p["arrival"] - p["launch"]) - p["slack"] for p in setup]
+            outside = [period - margin - (p["arrival"] - mean[inst]) - p["slack"] for p in setup]
         row = dict(inst=inst, group=group, direction=direction,
                    setup=min((p["slack"] for p in setup), default=None),
                    hold=min((p["slack"] for p in hold), default=None),
@@ -176,12 +180,14 @@ def main(argv=None):
     faults = []
     for mode, corner, log, status in results:
         paths, worst, crossing = parse(log)
-        if status != 0 or "period" not in worst or not paths:
+        if status != 0 or "period" not in worst or not paths or len(worst.get("mean", {})) != 4:
             faults.append(f"{mode} {corner}: the timer did not finish ({log})")
             print(f"== {mode} {corner}: no result, see {log}")
             continue
         hold_margin, setup_margin = uncertainty(args.limits, mode)
-        rows, found = judge(paths, worst["period"], setup_margin, budgets(args.budgets, mode))
+        rows, found = judge(paths, worst["period"], setup_margin, budgets(args.budgets, mode), worst["mean"])
+        print(f"== {mode} {corner}: mean clock arrival of each copy's flops: " +
+              ", ".join(f"{inst} {value:.1f} ps" for inst, value in sorted(worst["mean"].items())))
         faults += [f"{mode} {corner}: {fault}" for fault in found]
         for check in ("setup", "hold"):
             if worst[check] < 0:

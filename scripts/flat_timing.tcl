@@ -32,6 +32,26 @@ set_propagated_clock [all_clocks]
 
 set period [get_property [get_clocks clk] period]
 puts "CLOCK $period"
+
+# Each copy's mean clock arrival at its flops, from which its port budgets
+# count, as its own constraints count them from its mean
+foreach link $links {
+  set sum 0.0
+  set count 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" $link/*] {
+    set arrival [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+    # flops of the outer copies' idle feedthrough are never clocked
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "flat_timing: no clocked flop in $link"
+  }
+  puts [format "MEAN %s %.2f %d" $link [expr {$sum / $count}] $count]
+}
 puts "WORST setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]"
 
 # worst paths anywhere, inside the partitions too

@@ -50,14 +50,14 @@ load_ff = 10
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
-output_ns = [0.0, 0.430]
+output_ns = [0.0, 0.520]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.520]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -65,6 +65,13 @@ load_ff = 10
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
