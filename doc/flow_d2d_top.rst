@@ -108,10 +108,10 @@ ports                               edge   placement
 =================================== ====== =====================================================
 ``lnkN_tx_*``, ``lnkN_rx_*``        south  each right under the partition pin it serves, on
                                            the same layer
-``scan_out[7:0]``, ``scan_in[7:4]`` north  right over the partition pin they serve
+``scan_in[7:0]``                    north  right over the partition pin they serve
 ``clk``                             north  M7, at the middle of the hub
 fabric, AHB-Lite, resets,           north  within 24 um of the hub's middle, on M5 and M7,
-``scan_en``, ``scan_in[3:0]``              placed for wire length
+``scan_en``, ``scan_out[7:0]``             placed for wire length
 =================================== ====== =====================================================
 
 Every port except ``clk`` gets a buffer pulled onto its pin after global
@@ -176,13 +176,19 @@ Scan
 ----
 
 Every top-level flop is swapped for the ``SDFH`` of its drive after the
-floorplan (2,910 flops, the hub's and the reset stages'), with SE on
-``scan_en``. After global placement they are stitched into four chains of 727
-or 728 flops between ``scan_in[3:0]`` and the scan inputs of ``u_link1``. The
-flops are split by height into four bands, one a chain, and each band is
-walked in strips 4 um tall from east to west and back, so that every chain
-ends at the hub's west wall near ``u_link1``. ``SDFH`` has only a QN output,
-so the chains invert.
+floorplan (3,523 flops, the hub's and the reset stages'), with SE on
+``scan_en``. After global placement they are stitched in at the end of all
+eight chains, 440 or 441 a chain, between the last partition's scan output
+(``u_link0`` for chains 0 to 3, ``u_link3`` for 4 to 7) and the port
+``scan_out[k]``. So no partition input is rewired, and the hardened blocks
+keep the connections of the RTL. The flops are split by x into eight bands,
+west to east, and each band is walked down its west half and up its east half
+in strips 4 um tall, so that a chain starts and ends on the hub's north side,
+where the wire from the partition arrives along the north channel and the
+scan outputs leave. Buffers that placement put between the partition and the
+port are taken out, and a buffer joins the last flop to the port, because
+that flop's QN also drives the hub's own logic. ``SDFH`` has only a QN
+output, so some chains invert. A chain holds 1,906 to 1,909 flops.
 
 Constraints
 -----------
@@ -363,9 +369,11 @@ place the top. It takes about a minute after synthesis.
 the partitions' order, orientation, height and channels, the SRAMs in the hub
 region facing their logic, the pin edges and link port groups, a buffer of
 its own within 5 um of every port (in the strip for the link ports), the
-four chains from ``scan_in[3:0]`` to ``u_link1``, and the routing layers. It
-passes on the last run, and fails its layer check on the settings in
-``tests/cases/d2d_top_routing_m8.mk``, as it should.
+eight chains from the last partition's scan output through the hub's flops to
+``scan_out[7:0]``, and the routing layers. It passes on the last run, fails
+its layer check on the settings in ``tests/cases/d2d_top_routing_m8.mk`` and
+its scan check on the cut chain of ``tests/cases/d2d_top_scan_cut.def``
+(written by ``tests/cases/top_scan_defs.py``), as it should.
 
 Open items
 ----------
@@ -395,6 +403,4 @@ Open items
   power. Every figure is an estimate that rests on assumed bumps and
   typical-only SRAM views.
 * M2 and M3 carry 40 to 55% of the bus wire length at the top.
-* The hub's scan chains end on ``u_link1``'s scan inputs, which sign-off's
-  equivalence checks count as four macro inputs that differ from the RTL.
 * The outline is 3.5 times as long as deep with the partition at 74.3 um.

@@ -163,3 +163,61 @@ drop, cells                                       0.60%    0.68%    0.86%    0.2
 Not checked in these runs: flat timing with the top, the scan shift through
 the chains, and the hold margin that the top's flat timing takes from the
 partition.
+
+Global-route overflow
+---------------------
+
+The final layout (run 6) leaves global routing with 9 tracks of overflow on 7
+edges (M3 6, M5 3), 11 after the stage's own repairs, and detailed routing
+then finishes with no violation. Nearly all of it sits at the replay SRAM's
+south-east corner. The congestion report names the nets on each edge:
+
+.. code-block:: text
+
+   capacity:18 usage:21  bbox = (33.63, 45.03) - (34.20, 45.60)   17 of 21 nets are replay data
+   capacity:10 usage:12  bbox = (34.20, 45.03) - (34.77, 45.60)   12 of 12
+   capacity:23 usage:24  bbox = (34.77, 45.03) - (35.34, 45.60)   18 of 24
+
+The replay SRAM's 512 data pins stand on every M4 track of its east edge, and
+all of their logic lies south of it, so every one of these wires turns south
+past the SRAM's foot. Along the foot every M5 column from x 17 to 47 um and
+every M3 column in the gap is full. The extra M5 pair at x 34.4 um, which
+feeds the rows beside the foot for the drop, leaves that column 2 tracks of
+M5. On M6 along the SRAM's east edge, feedthrough wires take 1 to 6 tracks a
+0.57 um row against a capacity of 3 to 7, where the replay wires need M6 to
+fan west over the SRAM.
+
+Two rounds of runs from the floorplan to global routing were made, each
+change judged there (overflow before and after the stage's repairs, setup and
+hold in ps at global route):
+
+=================================================== ============= ============
+change                                              overflow      setup / hold
+=================================================== ============= ============
+none (run 6)                                        9 / 11        +11.8 / +10.4
+transmit registers held in the south strip          312           -22.8 / +10.2
+soft blockage at 32% in the gap above the foot      20            +19.4 / +11.9
+extra M5 pair at 36.36 um instead of 34.44 um       10            +3.4 / +12.4
+station registers fenced by the ftin pins, pair off 8,412         route failed
+extra pair off, replay straps 1.38 um from the edge 6 / 6         +21.1 / +12.2
+replay SRAM turned R180                             54 / 14       +17.1 / +11.3
+station registers fenced under the gap              692 / 729     -124.8 / -2.5
+channel beside the replay SRAM 0.86 um wider        9 / 10        +15.1 / +12.3
+hard blockage at the corner, pair off               5 / 10       +13.5 / +10.4
+=================================================== ============= ============
+
+Only taking the extra M5 pair away cut the overflow clearly (6 tracks), and
+that layout routed with no violation, but its drop rose to 0.52% on VDD and
+0.50% on VSS against the partition's share of 0.4%. Every other change stayed
+within the run-to-run spread of about 4 tracks or made it worse. So the final
+layout keeps run 6's floorplan and 11 tracks of overflow, which the detailed
+router clears. A cure would keep the rows beside the foot fed without a strap
+in the first columns of the gap (a strap that stops above the foot), or move
+the ``ftin_*`` band away from the replay pins' heights, which is a pin change
+of the frozen outline.
+
+The replay SRAM's clock pin (y 92.16 um) lies just above the ends of the
+straps (92.09 um), so the clock-buffer placement in ``post_cts.tcl`` finds no
+strap for it and leaves the buffer at the pin, where legalization happens to
+put it onto the extra M5 pair. It works on this layout, and is listed as a
+weakness.

@@ -28,3 +28,5 @@ d2d_top_route_10,d2d_top,signoff,6.2,0.0,8.3,3,0,,552e396,final top: SRAM M5 str
 d2d_top_route_11,d2d_top,signoff,3.1,0.0,1.5,3,0,,552e396,one more M6 pair over the SRAMs raised the drop to 2.48% and 2.50%; taken back
 d2d_link_route_5,d2d_link,signoff,33.7,0.0,5.6,12,0,6901,e83944d,second whole sign-off: FAIL gatesim ir; 0.86% drop at two SRAM clock buffers side by side in the channel
 d2d_link_route_6,d2d_link,signoff,54.3,0.0,11.2,11,0,6901,e83944d,SRAM clock buffers on core straps; drop 0.38%; only failure a stale pending row for gatesim (removed)
+d2d_top_route_12,d2d_top,gds,3.2,0.0,-7.7,100,0,,uncommitted,M7 straps every 1.8 um and M8/M9 2.0 um every 6.0 um with two VDD and three VSS straps under the bumps: drop 2.10% VDD and 1.71% VSS; one delay buffer on each partition clock (14 to 22 ps late at placement)
+d2d_top_route_13,d2d_top,gds,3.9,0.0,11.0,5,0,,747d123,M9 offset for three straps of each supply under every bump: drop 1.79% VDD and 1.74% VSS; partition clocks sized to -7 to +12 ps of the hub's mean; hub flops close all eight scan chains
