@@ -92,21 +92,23 @@ Each row is one direction of one bus. ``feedthrough`` names the partition
 that the bus passes, ``repeaters`` is the most top-level buffers that its
 wires may have in all, and ``layers`` lists the layers on which its
 top-level wires may run. The counts leave room for the runs to differ: an
-inner forward bus gets 16, an outer one 48, and a return bus two buffers a
-wire. The returns need hold buffers, because the partitions' registers launch
-them 60 to 80 ps before the hub's registers are clocked (see *d2d_top layout
-flow*, section "Open items"). ``scripts/check_bus_plan.py`` reads this table.
+inner forward bus gets 16, an outer one 64, and a return bus two buffers a
+wire. An outer forward bus runs from the hub wall up to the ``ftin_*`` band of
+the inner partition, and timing repair splits about one wire in six there
+(51 rebuffers on ``u_link0``'s bus in run ``d2d_top_route_13``). The returns
+may need hold buffers where a partition's register launches ahead of the
+hub's. ``scripts/check_bus_plan.py`` reads this table.
 
 ======== ========= ===== ======= =========== ========= =================
 bus      direction wires station feedthrough repeaters layers
 ======== ========= ===== ======= =========== ========= =================
-u_link0  forward   324   u_link1 u_link1     48        M2 M3 M4 M5 M6 M7
+u_link0  forward   324   u_link1 u_link1     64        M2 M3 M4 M5 M6 M7
 u_link0  return    14    u_link1 u_link1     28        M2 M3 M4 M5 M6 M7
 u_link1  forward   324   none    none        16        M2 M3 M4 M5 M6 M7
 u_link1  return    14    none    none        28        M2 M3 M4 M5 M6 M7
 u_link2  forward   324   none    none        16        M2 M3 M4 M5 M6 M7
 u_link2  return    14    none    none        28        M2 M3 M4 M5 M6 M7
-u_link3  forward   324   u_link2 u_link2     48        M2 M3 M4 M5 M6 M7
+u_link3  forward   324   u_link2 u_link2     64        M2 M3 M4 M5 M6 M7
 u_link3  return    14    u_link2 u_link2     28        M2 M3 M4 M5 M6 M7
 ======== ========= ===== ======= =========== ========= =================
 
