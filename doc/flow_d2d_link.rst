@@ -202,10 +202,12 @@ ports                        input    output   outside path
 ``ftout_*``                                    driving an outer copy's input register: two ports
                                                in series leave 882 - 2 x 422 = 38 ps for the
                                                4 um channel and the skew between the copies
-``tx_*``                     none     520 ps   the top's 360 ps, its port buffer, the strip's
+``tx_*``                     none     430 ps   the top's 360 ps, its port buffer and the
+                                               strip's wire (up to 467 ps, over the budget:
+                                               see below)
+``rx_*``                     520 ps   none     the top's 410 ps, its port buffer, the strip's
                                                wire and the hold delay that the top adds at FF
-                                               (up to 500 ps in flat timing at SS)
-``rx_*``                     520 ps   none     the top's 410 ps and the same (up to 496 ps)
+                                               (up to 496 ps)
 ``rst_n``                    300 ps   none     the last stage of the reset pipeline in the
                                                north channel, then a fanout tree of about
                                                500 ps inside
@@ -216,6 +218,18 @@ ports                        input    output   outside path
 shift mode, every port       3 ns     3 ns     at 10 ns, 4 ns are left for the top's wire
                                                between two partitions' scan ports
 ============================ ======== ======== =================================================
+
+The transmit budget is the one that doesn't hold. Flat timing needs 445 to
+467 ps outside the partition there, because the top's port buffer takes 60 to
+125 ps at SS on top of the specification's 360 ps. Every transmit path meets
+with 150 ps or more, since the partition delivers its data early. A looser
+transmit budget (460 to 520 ps) made synthesis upsize the transmit path and
+took the starting utilization from 56.4% to 56.7 to 57.2%, against the
+specification's 56%, so the budget stays at 430 ps and the miss is listed.
+The top's ECO takes off the hold delay that its earlier repairs put on the
+transmit wires against placement's estimates (up to 720 cells, 90 ps at SS)
+and keeps those wires' buffers at their size, which took the worst from 500
+to 467 ps.
 
 Every minimum delay is 0, so hold is met inside the partition on its own.
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``clk`` by ``BUFx4``) and outputs

@@ -144,9 +144,9 @@ M1    rails                  0.018, 0.54           top rows
 M2    rails                  0.018, 0.54           top rows
 M5    vertical               0.12, 5.4             top rows, SRAM M4 pins
 M6    horizontal             0.288, 5.4            top rows, with one pair in the strip
-M7    vertical               0.544, 5.4            everywhere, the partitions' M6 pins
-M8    horizontal             1.6, 7.2              everywhere
-M9    vertical               1.6, 7.2              everywhere, fed at the bumps
+M7    vertical               0.544, 1.8            everywhere, the partitions' M6 pins
+M8    horizontal             2.0, 6.0              everywhere
+M9    vertical               2.0, 6.0              everywhere, fed at the bumps
 M5    vertical, SRAM grid    0.12, 0.72            over the hub SRAMs, their M4 pins
 ===== ====================== ===================== ==================================
 
@@ -157,6 +157,12 @@ the partition's queue SRAMs, which are the same macro. The M6 offset of 0.513 um
 inside the south strip, where no other strap reaches the rails. The kit's
 rules want the V6 and V8 cuts further apart than pdngen's default arrays, so
 the M6 to M7 and M8 to M9 connections use cut pitches of 0.078 and 0.114 um.
+The drop analysis puts a partition's current onto its M6 pins at the
+partition's middle, so the M7 straps stand every 1.8 um, which keeps that point
+within 0.9 um of a via to M7. The top routes only 3% of M7's tracks, so the
+straps cost no routing. M8 and M9 carry power alone and take the widest strap
+that M8 allows, 2.0 um, two thirds of each layer. The record of the change is
+``runs/d2d_top_drop.rst``.
 The platform gives M8 and M9 no resistance, and the drop analysis at the end
 of the flow needs ``set_layer_rc`` on them (8.4e-3 and 8.9e-3 ohm a square,
 from the extraction rules).
@@ -164,9 +170,11 @@ from the extraction rules).
 Supply comes from microbumps that we assume to form a checkerboard of VDD and
 VSS at 36 um pitch, starting 18 um in from the lower left corner, so that each
 supply has a bump about every 51 um. Over the block that is three rows of 10,
-15 bumps on each supply. Each bump has a 16 um pad over two M9 straps of its
-own supply, and feeds each at four points 4 um apart.
-``flow/d2d_top/bump_sources.py`` writes these 240 points from the placed DEF
+15 bumps on each supply. Each bump has a 16 um pad over three M9 straps of
+its own supply (the M9 offset of 4.5 um puts the straps' centres 1.5 um and
+4.5 um past each multiple of 6 um, so VDD and VSS pads cover three each), and
+feeds each at four points 4 um apart.
+``flow/d2d_top/bump_sources.py`` writes these 360 points from the placed DEF
 into ``signoff/d2d_top.bumps.toml``, which sign-off reads as
 ``power.sources``. If the package's bumps differ, that file is written again
 and the drop is run again. All drop figures are estimates, because the SRAM
@@ -213,15 +221,25 @@ false or multicycle path.
 Clock tree
 ----------
 
-The partitions' timing views state their clock insertion delay (about 212 to
-290 ps at SS, from the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs). The tree builder balances the partitions' clock pins against the hub's
-registers with that delay counted, so that the registers inside the
-partitions are clocked with the hub's. Flat timing shows that they still
-come 60 to 80 ps early at SS (see the open items). Because the clock enters at the
-middle of the north edge and the outer partitions' pins are 180 um away, the
-hub's own tree is deep: its registers see 450 to 500 ps of latency at SS,
-while the partitions' clock pins are reached after 160 to 200 ps.
+The partitions' timing views state their clock insertion delay only as the
+earliest and the latest register (``min_clock_tree_path`` and
+``max_clock_tree_path``, about 216 and 303 to 318 ps at SS). The tree builder
+aligns the latest one with the hub's registers, which left the partitions'
+registers on average 30 to 80 ps early at SS. Their receive and scan inputs,
+which come straight from top-level ports, then arrived after their budgets,
+and flat timing took a different register as the ports' reference than the
+top alone did, which moved the map SRAM's hold by 12 ps between the two.
+
+So each partition's timing view also gives its mean register clock arrival
+(``d2d_link_SS.clock``, 275.6 ps at SS), and ``post_cts.tcl`` delays each
+partition's clock pin by a buffer, sized from ``BUFx2`` to ``BUFx12``, until
+the arrival at the pin plus that mean is nearest the hub's mean arrival. In
+run ``d2d_top_route_13`` the four copies came to between -7 and +12 ps of
+the hub's mean at placement, and flat timing on the routed top gives means of
+458 to 482 ps at SS against the hub's reference register at 472 ps. The
+hub's own tree is deep, because the clock enters at the middle of the north
+edge and the outer partitions' pins are 180 um away: its registers see 450 to
+500 ps of latency at SS.
 
 The five hub SRAMs are taken off the clock net before the tree is built
 (``pre_cts.tcl``) and hung on the register tree after it (``post_cts.tcl``),
@@ -378,29 +396,13 @@ its scan check on the cut chain of ``tests/cases/d2d_top_scan_cut.def``
 Open items
 ----------
 
-* The partitions' registers are clocked 60 to 80 ps ahead of the hub's at
-  SS, because the tree is balanced to the partition's stated insertion delay
-  and not to its registers. The link receive and scan inputs that come
-  straight from top-level ports then arrive later than the partition's
-  budgets allow (up to 528.7 ps against 470 ps and 549.0 ps against 450 ps
-  in flat timing), although they meet by 100 ps or more.
-* ``cfg_link_enable`` of ``u_link0`` crosses 180 um of the north channel and
-  arrives 486.0 ps after the partition's clock, against its budget of 450 ps.
-* The bus budgets hold in flat timing with only 6 ps to spare (453.9 ps at
-  ``u_link1``'s ``hub_*`` inputs against 460 ps).
-* The map SRAM's address pins, fed from the AHB-Lite inputs, have a window of
-  about 15 ps between setup and hold. The ECO moves the SRAM's clock into it,
-  and it closes by a few ps or not at all from one tree to the next. Flat
-  timing misses hold there by 3.9 ps at FF, where the top's own timing meets
-  it.
-* The static drop misses the top's share of 2.1% at the write buffer SRAMs
-  (2.25% on VDD in run 10). A second M6 pair over the SRAMs made it worse
-  (2.48% and 2.50%, run 11) and was taken back. In that sign-off the
-  partitions counted only with their Liberty's power, because no run of the
-  partition's own had passed on their GDS. With the 54.55 mW of the
-  partition's own run each, the drop on the weaker grid of run 3 was 4.8%, so
-  the grid and the bump pitch must be derived again from the partitions'
-  power. Every figure is an estimate that rests on assumed bumps and
-  typical-only SRAM views.
-* M2 and M3 carry 40 to 55% of the bus wire length at the top.
+* The map SRAM's address pins are fed from the AHB-Lite inputs through a few
+  gates, so the window between their setup (the inputs' 500 ps budget) and
+  their 50 ps hold at FF is about 20 ps wide. The ECO moves the SRAM's clock
+  into it. In run ``d2d_top_route_13`` hold there is +5.3 ps in the top's
+  sign-off and +9.2 ps in flat timing at FF. A register in front of the
+  address would widen the window at the cost of a wait state on map reads,
+  and the RTL stays frozen.
+* M2 and M3 carry 40 to 55% of the bus wire length at the top, most of it
+  pin access at the hub's walls.
 * The outline is 3.5 times as long as deep with the partition at 74.3 um.

@@ -30,3 +30,7 @@ d2d_link_route_5,d2d_link,signoff,33.7,0.0,5.6,12,0,6901,e83944d,second whole si
 d2d_link_route_6,d2d_link,signoff,54.3,0.0,11.2,11,0,6901,e83944d,SRAM clock buffers on core straps; drop 0.38%; only failure a stale pending row for gatesim (removed)
 d2d_top_route_12,d2d_top,gds,3.2,0.0,-7.7,100,0,,uncommitted,M7 straps every 1.8 um and M8/M9 2.0 um every 6.0 um with two VDD and three VSS straps under the bumps: drop 2.10% VDD and 1.71% VSS; one delay buffer on each partition clock (14 to 22 ps late at placement)
 d2d_top_route_13,d2d_top,gds,3.9,0.0,11.0,5,0,,747d123,M9 offset for three straps of each supply under every bump: drop 1.79% VDD and 1.74% VSS; partition clocks sized to -7 to +12 ps of the hub's mean; hub flops close all eight scan chains
+d2d_top_route_14,d2d_top,gds,3.8,0.0,6.7,5,0,,uncommitted,transmit wires left to the ECO after the tree; ECO takes hold cells off them; flat transmit outputs 445 to 467 ps against the partition's 430 ps budget
+d2d_top_route_15,d2d_top,eco,3.9,0.0,9.9,5,0,,uncommitted,run 14 with the transmit port buffers sized to BUFx4 in the ECO: flat transmit outputs 446 to 469 ps; taken back
+d2d_link_route_7,d2d_link,gds,25.5,0.0,11.7,9,0,6901,uncommitted,transmit port buffers pulled onto their pins before the tree; with the top on these views (its run 16) the flat transmit outputs read 462 to 501 ps; taken back
+d2d_top_route_16,d2d_top,gds,7.4,0.0,7.2,111,0,,uncommitted,top on d2d_link_route_7's views; taken back with it

@@ -50,7 +50,7 @@ load_ff = 10
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.430]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -189,6 +189,37 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Link transmit outputs
+# Their hold is judged by the ECO on the routed layout. Against placement's
+# estimates the repairs here pad them with delay that sign-off doesn't need,
+# which crowds the south strip, pushes the port buffers off their pins and,
+# at SS, eats the partitions' transmit budget. So the wires from the
+# partitions' transmit pins to the ports, and their buffers, are left alone
+# until then.
+set ::transmit_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match {lnk*_tx_*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    lappend ::transmit_nets [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set_dont_touch [get_cells [$driver getName]]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+utl::report "post_cts: [llength $::transmit_nets] transmit nets left to the ECO"
+
 # timing repair
 repair_timing_helper
 detailed_placement
