@@ -102,6 +102,35 @@ typical only and the bumps are assumed. The cell count is not judged,
 because the estimates behind 102,000 are rough. Taps and fillers are not
 counted, since the netlists are written without them.
 
+Hand-off views
+--------------
+
+``scripts/check_views.py`` holds the views that ``make handoff`` writes to
+the final layouts. Each LEF's size and pins (names and directions) must match
+the final DEF's die and pins, and each Liberty file's pins the LEF's. The
+arcs of each corner are compared with a fresh timing run of the final
+netlist with that corner's parasitics (``flow/common/port_timing.tcl``), in
+the tool that wrote the views: setup and hold of the first and last bit of
+every input bus and of every single input, and the early and late clock to
+output of the outputs, at zero input slew and a 10 fF load. An arc passes
+within 5 ps, or 2% where that is more. Clock-to-output arcs carry no on-chip
+variation derate, since the level above applies its own, and the load index
+of their tables counts the port's own wire. A file that can't be read, a
+timing run that doesn't finish, or fewer than four arcs compared fails the
+check. The kept cases in ``tests/cases/views/`` are a LEF of the wrong size,
+a LEF without a pin, a Liberty file with an arc 19 ps off, one that isn't
+closed, a missing Liberty file and a cut timing report.
+
+Latency on the netlists
+-----------------------
+
+``make latency-netlist`` runs the testbench's ``latency`` and ``nak`` runs on
+both levels' final netlists together, with the kit's cell models and the SRAM
+models of ``models/``, in four states from an unknown start. It reads the
+bench's figures from the logs and fails above the specification's 11 and 5
+cycles, when a run doesn't end in ``BENCH PASS``, or when a figure is
+missing.
+
 Make targets
 ------------
 
@@ -114,6 +143,10 @@ target                              runs
                                     each even when one before it failed
 ``check-utilization`` and the rest  one target check
 ``test-checks``                     every check on its kept cases
+``handoff``, ``check-views``        the hand-off views and their check
+                                    (``tools/handoff.mk``)
+``latency-netlist``                 the bench's latency and NAK runs on both final
+                                    netlists
 =================================== ==================================================
 
 The netlists default to ``build/NAME/final/NAME.v`` and the top's DEF to

@@ -561,17 +561,19 @@ Scan and clock gating
 
 Scan uses mux-D flops. ASAP7's scan flop ``SDFH`` has only a QN output, so
 the chains invert, and the scan shift simulation expects that. Each partition
-has four chains, brought out as RTL ports, and the hub has four. The top joins
-them into eight chains:
+has four chains, brought out as RTL ports. The top joins them into eight
+chains and ends each with an eighth of the hub's flops:
 
 ========= =====================================================
 chains    order from ``scan_in`` to ``scan_out``
 ========= =====================================================
-0 to 3    hub, then ``u_link1``, then ``u_link0``
-4 to 7    ``u_link2``, then ``u_link3``
+0 to 3    ``u_link1``, then ``u_link0``, then the hub
+4 to 7    ``u_link2``, then ``u_link3``, then the hub
 ========= =====================================================
 
-Chains 0 to 3 are longer by the hub's share, which only lengthens the shift.
+The hub's flops stand after the partitions, so that no partition input is
+rewired and the hardened blocks keep the connections of the RTL, and spread
+over all eight chains, so that the chains are of even length.
 Clock gates are ``ICGx1`` cells behind the ``d2d_clock_gate`` wrapper, with SE
 on ``scan_en``, so all gates are open during shift. ``scan_en`` gets a
 buffer tree at both levels.
