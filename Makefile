@@ -62,11 +62,13 @@ ci-checks:
 # starting utilization of the partition, on the floorplan that ci-d2d_link writes
 ci-early: check-utilization
 
-# The partition is rebuilt to GDS with its views for the top, then signed off
+# The partition is rebuilt to GDS with its views for the top, its floorplan
+# and placement are written out for the target checks, and it is signed off
 # whole. Its sign-off folder is its own, because a run empties it.
 .PHONY: signoff-d2d_link
 signoff-d2d_link:
 	$(MAKE) layout-d2d_link
+	$(MAKE) check-d2d_link STAGE=3_place
 	$(MAKE) image-d2d_link IMAGE=route
 	signoff run signoff/d2d_link.toml -j 8 --out build/signoff/d2d_link
 

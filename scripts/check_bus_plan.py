@@ -142,10 +142,11 @@ class Top:
         return loads, names, repeaters
 
 
-def station_registers(path, bits, depth=4):
+def station_registers(path, bits, depth=8):
     """For each bit, whether exactly one register lies between its two ports in the partition.
     The walk passes through a few levels of gates, since the station's valid and return
-    registers have a synchronous reset in front of them."""
+    registers have a synchronous reset in front of them and the layout adds hold
+    buffers (four levels missed one return wire of the released partition)."""
     module = netlist.read_netlists([path])["d2d_link"]
     loads = collections.defaultdict(list)
     outputs = {}
