@@ -66,7 +66,7 @@ partition's own layers, M1 to M6.
 The lowest layers are several times more resistive than M4 and above, so the
 long part of each wire should not be on M2 or M3. On the routed top the
 wires are short (the launch registers stand a few um from the pins), and
-M2 and M3 carry 40 to 59% of their length, mostly pin access. The
+M2 and M3 carry 41 to 63% of a forward bus's length, mostly pin access. The
 table below holds the measured lengths.
 
 Repeaters
@@ -165,29 +165,29 @@ must refuse.
 Measured on the routed top
 --------------------------
 
-On the last routed top (run 10 in ``runs/d2d_top_route.rst``) the check passes
-with these figures. Lengths are the top-level wire of all the bus's wires
+On the top of release 1.0 (``runs/release_1.0.rst``) the check passes with
+these figures. Lengths are the top-level wire of all the bus's wires
 together, in um, the channel wires included.
 
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
 bus      direction wires repeaters feedthrough M2   M3    M4    M5   M6   M7
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
-u_link0  forward   324   32        u_link1     583  1,303 1,444 503  894  23
-u_link0  return    14    23        u_link1     40   25    79    29   135  0
-u_link1  forward   324   6         none        477  915   762   350  381  36
-u_link1  return    14    7         none        14   65    75    85   83   39
-u_link2  forward   324   1         none        607  868   691   162  156  19
-u_link2  return    14    15        none        20   62    199   119  116  45
-u_link3  forward   324   31        u_link2     718  754   1,435 113  622  4
-u_link3  return    14    8         u_link2     36   53    197   107  153  0
+u_link0  forward   324   52        u_link1     529  1,536 1,497 454  866  26
+u_link0  return    14    3         u_link1     16   35    118   27   107  0
+u_link1  forward   324   9         none        479  1,012 915   239  369  9
+u_link1  return    14    9         none        19   68    102   224  172  1
+u_link2  forward   324   6         none        546  1,034 707   127  105  0
+u_link2  return    14    9         none        24   63    154   218  204  0
+u_link3  forward   324   35        u_link2     662  868   1,504 92   623  0
+u_link3  return    14    8         u_link2     24   77    188   98   228  0
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
 
-From the hub register to the partition pin a forward wire runs 7 to 10 um
-(median) and at most 103 um, and an outer bus adds its 4 um channel wire. All
-338 wires of each outer bus pass exactly one station register, and every
-channel wire runs straight from ``ftout_*`` to ``hub_*`` with no cell. The
-outer buses carry more repeaters (32 and 31 against 6 and 1), which the
-timing repair added on their way to the ``ftin_*`` band higher up the
-partition's edge (y 46 to 74 um at the top). M2 and M3 carry 40 to 59% of the
-length, which is more than the plan wanted. Most of it is the short pieces
-between the launch registers, their inverters and the M4 and M6 tracks.
+An outer bus adds its 4 um channel wire to the run from the hub. All 338
+wires of each outer bus pass exactly one station register, and every channel
+wire runs straight from ``ftout_*`` to ``hub_*`` with no cell. The outer
+buses carry more repeaters (52 and 35 against 9 and 6), which the timing
+repair added on their way to the ``ftin_*`` band higher up the partition's
+edge. M2 and M3 carry 41 to 63% of a forward bus's length, which is more
+than the plan wanted. Most of it is the short pieces between the launch registers, their
+inverters and the M4 and M6 tracks. The earlier figures of run 10, with 32
+and 31 repeaters on the outer buses, are in ``runs/d2d_top_route.rst``.

@@ -27,18 +27,17 @@ flop starts unknown. Chain *k* must show its first known bit after exactly
 pattern *L* cycles late, inverted when *L* is odd, because ``SDFH`` has only
 QN. That gives 200 or more checked bits on each chain.
 
-On the placed netlists (partition from ``make ci-d2d_link``, top from its
-``3_place`` database) the check gives:
+On the final netlists of the release 1.0 run the check gives:
 
 ========== ===================================== =============================
 level      chains (flops)                        result
 ========== ===================================== =============================
 d2d_link   733, 734, 734, 734                    every bit as shifted in
-d2d_top    2,193, 2,196, 2,195, 2,196, 1,466,    every bit as shifted in
-           1,468, 1,468, 1,468
+d2d_top    1,906, 1,908, 1,909, 1,908, 1,906,    every bit as shifted in
+           1,909, 1,908, 1,909
 ========== ===================================== =============================
 
-All 14,650 scan flops of the top (2,910 of its own and 2,935 in each
+All 15,263 scan flops of the top (3,523 of its own and 2,935 in each
 partition) lie on a chain. A copy of the partition's netlist with the scan
 input of one flop tied low failed with the chain stopping after 498 flops.
 The kept cases are a two-chain netlist with one scan input cut and one with
@@ -77,7 +76,7 @@ Targets
 ``scripts/check_targets.py`` holds one function for each target.
 
 =============== ============================== ================================ =============
-check           reads                          rule                             placed design
+check           reads                          rule                             release 1.0
 =============== ============================== ================================ =============
 utilization     the partition's floorplan DEF  standard cells (scan flops,      56.4%
                 after the scan swap, cell      clock gates and taps) over the
@@ -88,9 +87,9 @@ channels        the top's DEF and the          a gap between neighbouring       
                                                is at most 10 um
 slvt            each level's netlist           SLVT cells at most 32% of the    0% at both
                                                level's own cells                levels
-ir              ``report.json`` of both        the worst drop of the two        not run yet
-                levels' sign-off runs          levels adds up to at most 2.5%
-cells           both levels' netlists          the top's own cells and four     72,335
+ir              ``report.json`` of both        the worst drop of the two        0.38% +
+                levels' sign-off runs          levels adds up to at most 2.5%   1.79% = 2.17%
+cells           both levels' netlists          the top's own cells and four     89,725
                                                times the partition's, reported
                                                against about 102,000
 =============== ============================== ================================ =============

@@ -241,6 +241,33 @@ register is a few um away, while for an outer copy the "hub" is the inner
 copy's station, up to 40 um from its west edge. Inside, 422 ps reach from the
 pin to the register, which covers an input buffer and 40 um of M6 with room.
 
+Flat timing of the release 1.0 run (``runs/release_1.0.rst``) gives each
+copy's worst figure outside the partition, in ps in ``func``, against the
+budgets of both modes. Columns 0 to 3 are ``u_link0`` to ``u_link3``. The
+table is written by ``scripts/budget_table.py`` from that run's flat timing
+logs. In ``shift`` every figure stays under 2.2 ns against 3 ns.
+
+=================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
+bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
+=================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
+``hub_*``           inp 460  3000  295  246  246  295  134  105  104  134
+``hub_*``           out 460  3000  322  281  317  322  152  148  167  152
+``ftin_*``          inp 460  3000  -    241  230  -    -    119  113  -
+``ftin_*``          out 460  3000  -    249  296  -    -    129  154  -
+``ftout_*``         inp 460  3000  -    283  283  -    -    131  131  -
+``ftout_*``         out 460  3000  -    301  301  -    -    145  145  -
+``tx_*``            out 430  3000  434  429  426  431  396  392  389  394
+``rx_*``            inp 520  3000  484  447  454  488  439  427  432  441
+``rst_n``           inp 300  3000  160  121  140  170  66   48   55   72
+``cfg_link_enable`` inp 450  3000  280  257  205  314  133  110  88   134
+``scan_in*``        inp 500  3000  319  494  497  319  146  472  474  148
+``scan_out*``       out 450  3000  186  327  329  186  99   156  154  100
+=================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
+
+Every bundle holds in all four placements but the transmit outputs of the
+outer copies, 4.3 ps and 1.0 ps over (see above). A dash marks a bundle that
+no path uses in that copy: the outer copies' feedthrough is tied off.
+
 The SDC has three modes. ``func`` holds ``scan_en`` at 0 and ``shift`` holds
 it at 1 at a 10 ns clock, as sign-off reads them. ``flow`` is the layout's
 mode: the mission clock with ``scan_en`` free and constrained like a static

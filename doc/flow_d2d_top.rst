@@ -297,6 +297,18 @@ router marker, and left -0.4 ps of setup and +9.6 ps of hold in the flow's
 mode. Sign-off, which times the
 functional mode, finds +6.2 ps there.
 
+The wires from the partitions' transmit pins to the link ports are left to
+the ECO. Against placement's estimates the repairs after the tree and after
+global routing padded them for hold at FF with up to 720 cells in the south
+strip, and sized some port buffers down to delay cells, all of which cost
+90 ps and more at SS against the partitions' transmit budget, while the
+routed layout needed none of it. So ``post_cts.tcl`` marks those wires and
+their buffers ``dont_touch``, and the ECO frees them, takes off any hold cell
+and any delay-cell sizing there, keeps the port buffers' size, and lets its
+repair put back only what hold needs on the routed layout. In the release
+1.0 run it found nothing to repair anywhere, with +11.8 ps of setup and
++10.4 ps of hold.
+
 Finishing
 ---------
 
@@ -311,9 +323,10 @@ Flat timing and the bus plan
 ----------------------------
 
 ``scripts/flat_timing.py`` times both levels flat in OpenSTA, in both modes,
-at SS and FF. It reads the top's final netlist and parasitics and the
-partition's final netlist, with the partition's parasitics read into every
-copy by its own path. For every bundle of partition ports in every copy it
+at SS and FF. It reads what sign-off timed: the top's and the partition's
+sign-off netlists and each run's parasitics of the corner being timed, with
+the partition's read into every copy by its own path. Each copy's budgets
+count from the mean clock arrival at its own flops. For every bundle of partition ports in every copy it
 takes the worst path to each endpoint and splits it where it crosses the
 partition's edge. The part outside the partition is held to the budget that
 ``signoff/d2d_link.toml`` gives the bundle, and every path must meet setup and
@@ -323,27 +336,28 @@ Both are described with their results in ``runs/d2d_top_route.rst``.
 What the runs showed
 --------------------
 
-With the hub RTL of 14,014 cells (``FILTER_ENTRIES`` = 128) the placed top
-meets setup at SS by +13.4 ps on ideal clocks, and the ordering filter's
-counters are not among its ten worst endpoints. The run records in
-``runs/d2d_top_place.rst`` and ``runs/d2d_top_route.rst`` give the history.
+The record of each run is in ``runs/d2d_top_place.rst``,
+``runs/d2d_top_route.rst``, ``runs/d2d_top_drop.rst`` and
+``runs/d2d_top_flat.rst``. The release 1.0 run (``runs/release_1.0.rst``)
+gave these figures:
 
 ========================================= ==========================================
 figure                                    value
 ========================================= ==========================================
 die                                       364.716 x 103.41 um, 37,715 um2
-hub cells from synthesis                  14,014 (3,523 registers)
-scan flops                                3,523 in four chains of 880 and 881
-cells after the ECO, without fill and     23,506
-taps
-worst setup, placement, ideal clocks      +13.4 ps
-worst setup and hold after the ECO        -0.4 ps and +9.6 ps (flow mode, SS and
+hub cells from synthesis                  13,956
+scan flops                                3,523, at the end of eight chains of 440
+                                          or 441
+cells placed at the top                   21,565
+worst setup and hold after the ECO        +11.8 ps and +10.4 ps (flow mode, SS and
                                           FF, extracted)
-worst setup and hold in sign-off          +6.2 ps at SS and +8.3 ps at FF
-global route overflow                     under ten tracks, at the hub's walls
+worst setup and hold in sign-off          +6.5 ps at SS and +11.6 ps at FF
+global route overflow                     94 tracks, which detailed routing clears
 detailed route violations                 0
-clock latency at SS                       164 to 492 ps (partition pins to hub
-                                          registers), 5,574 um of clock wire
+clock latency at SS                       447 ps to the hub's mean register; the
+                                          partitions' means 462.9 to 471.7 ps in
+                                          flat timing
+static drop                               1.79% on VDD, 1.74% on VSS
 ========================================= ==========================================
 
 Running it
@@ -399,10 +413,11 @@ Open items
 * The map SRAM's address pins are fed from the AHB-Lite inputs through a few
   gates, so the window between their setup (the inputs' 500 ps budget) and
   their 50 ps hold at FF is about 20 ps wide. The ECO moves the SRAM's clock
-  into it. In run ``d2d_top_route_13`` hold there is +5.3 ps in the top's
-  sign-off and +9.2 ps in flat timing at FF. A register in front of the
+  into it. In the release 1.0 run hold there is +16.0 ps in the top's
+  sign-off, and flat timing's worst hold at FF, +10.5 ps, lies elsewhere
+  (+5.3 and +9.2 ps in run ``d2d_top_route_13``). A register in front of the
   address would widen the window at the cost of a wait state on map reads,
   and the RTL stays frozen.
-* M2 and M3 carry 40 to 55% of the bus wire length at the top, most of it
-  pin access at the hub's walls.
+* M2 and M3 carry 41 to 63% of a forward bus's wire length at the top
+  (release 1.0), most of it pin access at the hub's walls.
 * The outline is 3.5 times as long as deep with the partition at 74.3 um.

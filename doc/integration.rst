@@ -2,7 +2,7 @@ Barberton-D2D integration notes
 ===============================
 
 Barberton-D2D is the memory request distributor of the compute die. It sits
-along the die edge as a strip of about 400 um by 102 um, takes requests from
+along the die edge as a strip of 364.716 um by 103.41 um, takes requests from
 the core-complex fabric at the centre of its north edge and sends them on four
 die-to-die links from its south edge, one link port group centred on each of
 its four partitions. These notes are for the chip team that places it. The
@@ -126,10 +126,15 @@ Power and bumps
 
 The power grid and the static drop figures assume microbumps over the block
 in a checkerboard of VDD and VSS at 36 um pitch, so that each rail has a
-bump about every 50 um, about 16 a rail over the block. They are modelled as
+bump about every 51 um, 15 a rail over the block. They are modelled as
 sources on the M9 straps under each pad. The block's drop limit of 2.5% per
-rail is split into 0.4% inside a partition and 2.1% at the top. If the chip's
-bump arrangement differs, the drop analysis must be run again. At the 130 um
+rail is split into 0.4% inside a partition and 2.1% at the top. The release
+1.0 run reads 0.37% (VDD) and 0.38% (VSS) in the partition and 1.79% and
+1.74% at the top, 2.16% and 2.12% together. These are estimates: they rest
+on the assumed bumps, on the specification's SRAM powers at full rate (1.2
+mW a 64x64 register file, 4 mW a 64x256 and 2 mW the 256x34), on typical-only
+SRAM views, and on the activity of the testbench's sustained workload
+(258.9 mW in all). If the chip's bump arrangement differs, the drop analysis must be run again. At the 130 um
 bump pitch reported for a 7 nm die in *Zen 2: CCX size and packaging*
 (section "Packaging"), the block would get only about one bump a rail, and
 the figures would not hold.
@@ -164,25 +169,108 @@ disabled on both dies together.
 What the block delivers
 -----------------------
 
-None of the hand-off views has been produced yet. The table lists what the
-Makefile builds from a clean checkout once the design is routed.
+Views
+~~~~~
 
-================== ================================================== ==================
-view               content                                            status
-================== ================================================== ==================
-GDS                ``d2d_top`` with the four partitions merged        not yet produced
-LEF                abstract of ``d2d_top`` with pins and blockages    not yet produced
-Liberty            timing model of ``d2d_top`` at SS, TT and FF       not yet produced
-netlist            ``d2d_top`` and ``d2d_link``, with scan stitched   not yet produced
-SPEF               parasitics of each level at each corner            not yet produced
-SDC                one per mode, ``func`` and ``shift``               not yet produced
-================== ================================================== ==================
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/d2d_top/`` and ``build/handoff/d2d_link/`` (``HANDOFF``
+moves the folder), and ``make check-views`` holds them to the layouts and to
+a fresh timing run of each corner. The chip takes the top's views. The
+partition's are those that the top was built with.
 
-The Liberty models are built from typical-only SRAM views with a 10% derate,
-so their SRAM-related arcs are estimates. The scan chains invert, because
-ASAP7's scan flop has only a QN output, and their lengths are given with the
-netlist once it exists. The block is not yet signed off.
+================== ===========================================================
+file               content
+================== ===========================================================
+``NAME.gds``       final GDS, at the top with the four partitions merged
+``NAME.lef``       abstract of the final layout: size, pins, blockages
+``NAME_SS.lib``    timing model at SS (also ``_TT`` and ``_FF``), each written
+                   with that corner alone loaded, from constraints without
+                   input drivers
+``NAME_SS.spef``   parasitics of the final layout (also ``_TT``, ``_FF``)
+``NAME.v``         final netlist, scan stitched
+``NAME_func.sdc``  constraints of the functional mode, with the port budgets
+``NAME_shift.sdc`` constraints of scan shift at 100 MHz
+================== ===========================================================
 
+The Liberty models rest on typical-only SRAM views with a 10% derate, so
+their SRAM-related arcs are estimates.
+
+Pins
+~~~~
+
+All pins are on M5, except ``clk`` on M7 and the supplies.
+
+=========================================== ====== ======= ===============================================
+pins                                        edge   count   placement
+=========================================== ====== ======= ===============================================
+``lnkN_tx_*``, ``lnkN_rx_*``                south  1,200   each link's 300 right under its partition's
+                                                           pins, centred on the partition
+``fab_*``                                   north  324     within 24 um of the hub's middle
+``ahb_*``                                   north  86      the same
+``clk``                                     north  1       M7, at the middle of the hub (x 182.4 um)
+``rst_n``, ``hresetn``, ``scan_en``,        north  11      within 24 um of the hub's middle
+``scan_out[7:0]``
+``scan_in[7:0]``                            north  8       right over the inner partitions' scan inputs
+=========================================== ====== ======= ===============================================
+
+Supplies come from the bumps onto the M9 straps (2.0 um every 6.0 um in VDD
+and VSS pairs, the VDD straps' centres 1.5 um past each multiple of 6 um
+from the block's west edge and the VSS straps' 4.5 um past it).
+
+Scan
+~~~~
+
+Eight chains, each from ``scan_in[k]`` through two partitions and then the
+hub's own flops to ``scan_out[k]``. ``scan_en`` high shifts, at 100 MHz.
+
+====== ============================================ ===================
+chains path                                         length (flops)
+====== ============================================ ===================
+0 to 3 ``u_link1``, ``u_link0``, hub                1,906 to 1,909
+4 to 7 ``u_link2``, ``u_link3``, hub                1,906 to 1,909
+====== ============================================ ===================
+
+ASAP7's scan flop has only a QN output, so a chain may invert: the netlist
+and ``make scan-shift`` tell which. The lengths are those of the release
+netlist.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The delivered SDC holds the specification's budgets, counted from the mean
+clock arrival at the block's registers. The clock reaches that mean
+447 ps, 310 ps and 232 ps after ``clk``'s pin at SS, TT and FF (release 1.0
+run), which is the insertion delay that the chip's tree must allow for.
+
+=============================== ============= ================
+ports                           budget        shift mode
+=============================== ============= ================
+fabric requests and ready       455 ps        2 ns
+AHB-Lite                        500 ps        2 ns
+link transmit outputs           360 ps        2 ns
+link receive sideband           410 ps        2 ns
+resets, scan                    455 ps        2 ns
+=============================== ============= ================
+
+Every minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+outputs load 10 fF in the block's own timing.
+
+Latency
+~~~~~~~
+
+The testbench measures both latencies on the final netlists of both levels
+together (``make latency-netlist``), as on the RTL:
+
+=============================== ============ ============ =====
+figure                          RTL          netlists     limit
+=============================== ============ ============ =====
+request latency, inner links    9 cycles     9 cycles     11
+request latency, outer links    10 cycles    10 cycles    11
+NAK to first replayed beat      5 cycles     5 cycles     5
+=============================== ============ ============ =====
+
+The outer links (``u_link0``, ``u_link3``) take one cycle more for the
+feedthrough station in the inner partition.
 
 Known limitations
 -----------------
@@ -201,3 +289,20 @@ arrangement is assumed.
 
 The SRAMs have no built-in self-test and no scan bypass in this block, so
 they are tested only through the logic around them.
+
+The block is not signed off. Release 1.0 leaves these items open, each
+listed in ``signoff/pending`` with its figure:
+
+* The partitions' transmit outputs need up to 434.3 ps outside the
+  partition in flat timing at SS, against the partition's budget of 430 ps.
+  Every transmit path meets, with 150 ps or more, but a partition that used
+  its whole budget would miss by up to 4.3 ps at the top's ports.
+* The top's timing view of ``fab_wd_valid`` at SS differs from a fresh timing
+  run by 7.0 ps (hold) and 6.1 ps (setup), more than the 6.4 and 5.0 ps that
+  the views' check allows. The chip should time that input from the netlist
+  and SPEF, or allow the difference.
+
+The map SRAM's address comes from the AHB-Lite inputs through a few gates,
+so its window between setup and hold is about 20 ps wide. It meets in the
+release, and a change of the AHB-Lite input timing at the chip's level should
+be checked there first.

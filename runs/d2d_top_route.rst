@@ -307,3 +307,31 @@ Not checked here
 The top's drop was run only in sign-off. The layouts rest on partition views
 that changed while these runs went on, and the fakeram views are typical
 only, so the timing figures that touch the SRAMs are estimates.
+
+Runs 12 to 16
+-------------
+
+These runs took the drop under the top's share (``runs/d2d_top_drop.rst``),
+balanced the partitions' clocks against the hub's, moved the hub's scan
+segments to the ends of the chains, and worked on the transmit budget
+(``runs/d2d_top_flat.rst``).
+
+======= =============================================== ======= ======= ========
+run     change                                          setup   hold    overflow
+======= =============================================== ======= ======= ========
+12      M7 every 1.8 um, M8 and M9 2.0 um every 6.0 um, +3.2    -7.7    100
+        one delay buffer on each partition clock
+13      M9 offset for three straps under every bump,    +3.9    +11.0   5
+        partition clocks sized, eight chains
+14      transmit wires left to the ECO                  +3.8    +6.7    5
+15      transmit port buffers sized to BUFx4 (taken     +3.9    +9.9    5
+        back)
+16      on the partition of ``d2d_link_route_7``, its   +7.4    +7.2    111
+        transmit buffers on its pins (taken back)
+======= =============================================== ======= ======= ========
+
+Setup and hold are the ECO's figures after routing, in ps, and overflow is in
+tracks at the end of global routing. Run 13's whole sign-off gave +12.9 ps of
+setup and +5.3 ps of hold, drop 1.79% and 1.74%, DRC and LVS clean and the
+mutants passing, and failed only on ``levels`` and ``record``, because it ran
+from a scratch configuration beside an older partition sign-off.

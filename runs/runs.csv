@@ -34,3 +34,7 @@ d2d_top_route_14,d2d_top,gds,3.8,0.0,6.7,5,0,,uncommitted,transmit wires left to
 d2d_top_route_15,d2d_top,eco,3.9,0.0,9.9,5,0,,uncommitted,run 14 with the transmit port buffers sized to BUFx4 in the ECO: flat transmit outputs 446 to 469 ps; taken back
 d2d_link_route_7,d2d_link,gds,25.5,0.0,11.7,9,0,6901,uncommitted,transmit port buffers pulled onto their pins before the tree; with the top on these views (its run 16) the flat transmit outputs read 462 to 501 ps; taken back
 d2d_top_route_16,d2d_top,gds,7.4,0.0,7.2,111,0,,uncommitted,top on d2d_link_route_7's views; taken back with it
+d2d_link_route_8,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,14a8f9b,first clean make signoff: SIGNOFF PASS; transmit budget 430 ps and receive 520 ps
+d2d_top_route_17,d2d_top,signoff,6.5,0.0,11.6,94,0,37715,14a8f9b,first clean make signoff: FAIL on record only (cell area recorded from an older layout); own checks: floorplan DEF missing for the utilization check, bus plan station walk too short, flat transmit 434.3 ps, one view arc
+d2d_link_route_9,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,a0cb607,release 1.0: SIGNOFF PASS
+d2d_top_route_18,d2d_top,signoff,6.5,0.0,11.6,94,0,37715,a0cb607,release 1.0: SIGNOFF PASS; flat timing fails on the outer copies' transmit outputs (434.3 and 431.0 ps against 430) and the views check on one top arc (7.0 ps)
