@@ -191,9 +191,9 @@ Two rounds of runs from the floorplan to global routing were made, each
 change judged there (overflow before and after the stage's repairs, setup and
 hold in ps at global route):
 
-=================================================== ============= ============
+=================================================== ============= ==============
 change                                              overflow      setup / hold
-=================================================== ============= ============
+=================================================== ============= ==============
 none (run 6)                                        9 / 11        +11.8 / +10.4
 transmit registers held in the south strip          312           -22.8 / +10.2
 soft blockage at 32% in the gap above the foot      20            +19.4 / +11.9
@@ -203,8 +203,8 @@ extra pair off, replay straps 1.38 um from the edge 6 / 6         +21.1 / +12.2
 replay SRAM turned R180                             54 / 14       +17.1 / +11.3
 station registers fenced under the gap              692 / 729     -124.8 / -2.5
 channel beside the replay SRAM 0.86 um wider        9 / 10        +15.1 / +12.3
-hard blockage at the corner, pair off               5 / 10       +13.5 / +10.4
-=================================================== ============= ============
+hard blockage at the corner, pair off               5 / 10        +13.5 / +10.4
+=================================================== ============= ==============
 
 Only taking the extra M5 pair away cut the overflow clearly (6 tracks), and
 that layout routed with no violation, but its drop rose to 0.52% on VDD and

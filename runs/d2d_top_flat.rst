@@ -19,18 +19,18 @@ On the layout of run ``d2d_top_route_10`` the top's sign-off gave the map
 SRAM's address +8.3 ps of hold at FF, and flat timing -3.9 ps, or -6.1 ps
 with the sign-off netlists and parasitics. The two reports side by side:
 
-================================ ===================== =====================
-point (FF, ``func``)             top's sign-off        flat timing
-================================ ===================== =====================
-reference register of the ports  ``u_hub.u_write_``    ``u_link0/u_data_``
-                                 ``buffer.g_launch[0]``  ``queue.head0[72]``
+================================ ========================= =========================
+point (FF, ``func``)             top's sign-off            flat timing
+================================ ========================= =========================
+reference register of the ports  ``u_hub.u_write_buffer``  ``u_link0/u_data_queue``
+                                 ``.g_launch[0]``          ``.head0[72]``
                                  ``.beat_q[150]``
-its clock arrival                236.5 ps              222.1 ps
-data at ``addr_in[7]``           298.2 ps              283.8 ps
-SRAM clock                       232.0 ps              232.0 ps
-required (8 ps, 50 ps hold)      290.0 ps              290.0 ps
-slack                            +8.3 ps               -6.1 ps
-================================ ===================== =====================
+its clock arrival                236.5 ps                  222.1 ps
+data at ``addr_in[7]``           298.2 ps                  283.8 ps
+SRAM clock                       232.0 ps                  232.0 ps
+required (8 ps, 50 ps hold)      290.0 ps                  290.0 ps
+slack                            +8.3 ps                   -6.1 ps
+================================ ========================= =========================
 
 The data path from ``ahb_htrans[1]`` to the SRAM is the same 61.7 ps in
 both. The port budgets count from the register nearest the mean clock
@@ -75,19 +75,19 @@ Port budgets
 On run 13 the worst figure of the four copies outside each partition, at
 SS in ``func``, against the partition's budgets:
 
-================== ========== ========== =============================
-bundle             worst      budget     outcome
-================== ========== ========== =============================
-``hub_*`` in       417.6 ps   460 ps     holds
-``hub_*`` out      297.0 ps   460 ps     holds
-``ftin_*`` in      388.9 ps   460 ps     holds
-``ftout_*`` out    318.9 ps   460 ps     holds
-``rx_*``           495.8 ps   470 ps     budget raised to 520 ps
-``scan_in``        478.5 ps   450 ps     budget raised to 500 ps
-``cfg_link_enable`` 349.3 ps  450 ps     holds (486.0 ps in run 10)
-``rst_n``          238.3 ps   300 ps     holds
-``tx_*``           499.5 ps   430 ps     open
-================== ========== ========== =============================
+==================== ========== ========== =============================
+bundle               worst      budget     outcome
+==================== ========== ========== =============================
+``hub_*`` in         417.6 ps   460 ps     holds
+``hub_*`` out        297.0 ps   460 ps     holds
+``ftin_*`` in        388.9 ps   460 ps     holds
+``ftout_*`` out      318.9 ps   460 ps     holds
+``rx_*``             495.8 ps   470 ps     budget raised to 520 ps
+``scan_in``          478.5 ps   450 ps     budget raised to 500 ps
+``cfg_link_enable``  349.3 ps   450 ps     holds (486.0 ps in run 10)
+``rst_n``            238.3 ps   300 ps     holds
+``tx_*``             499.5 ps   430 ps     open
+==================== ========== ========== =============================
 
 The receive and scan inputs come straight from top-level ports, so their
 budget is the top's own (410 and 455 ps) plus the port buffer, the strip's
