@@ -25,7 +25,11 @@ if {$link_lib ne ""} {
 
 # Plain flops only, so that every register has a scan twin (SDFH) for the
 # swap in the layout flow. Clock gates come only from the RTL's wrapper.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
+# The full adder is barred too: its sum output has arcs from its own carry
+# output, and the view writer drops paths through such an arc, so a port
+# path through one gets a wrong arc in the top's timing view
+# (runs/d2d_top_views.rst).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* FAx1*}
 
 # Keep every register of the source, so that sign-off's RTL check can pair them.
 set_register_policy keep
