@@ -114,10 +114,36 @@ fabric, AHB-Lite, resets,           north  within 24 um of the hub's middle, on 
 ``scan_en``, ``scan_out[7:0]``             placed for wire length
 =================================== ====== =====================================================
 
-Every port except ``clk`` gets a buffer pulled onto its pin after global
-placement. The flow's own port buffering passes over inputs that reach only
-partition pins, so ``port_buffers.tcl`` adds those. ``clk`` gets the root of
-the clock tree, and ``ahb_htrans[0]``, which the hub does not read, gets none.
+Every port except ``clk`` gets a buffer of the top's, pulled onto its pin
+after global placement, because sign-off's electrical check asks for a buffer
+at every port and takes a partition's pin for logic. The classes differ as
+follows.
+
+================================== =========== ============================================
+ports                              buffer      why
+================================== =========== ============================================
+fabric, AHB-Lite, resets,          ``BUFx2``   the flow's port buffering; they fan into
+``scan_en``, ``scan_out[7:0]``                 the hub's logic or leave it from a flop
+``lnk*_rx_*``, ``scan_in[7:0]``    ``BUFx2``,  the flow's port buffering; each drives one
+                                   some        partition pin 2 um away, and the 520 ps
+                                   ``BUFx4``   and 500 ps budgets have room for it
+``lnk*_tx_*``                      ``BUFx4f``  the partition's own port buffer drives
+                                   (LVT)       only this buffer's input; a ``BUFx2`` took
+                                               57 ps at SS to drive the port's 10 fF and
+                                               a ``BUFx4f`` in LVT takes 34 ps, for 2 ps
+                                               more at the partition's buffer, all of it
+                                               counted in the 430 ps transmit budget
+================================== =========== ============================================
+
+``port_buffers.tcl`` swaps the transmit buffers to ``BUFx4f_ASAP7_75t_L``
+and adds a buffer to any input that the flow's port buffering passed over
+(none in the release runs). ``clk`` gets the root of the clock tree, and
+``ahb_htrans[0]``, which the hub does not read, gets none. The delays in the
+table are one path at SS in the timer, with the partition's buffer taking a
+131 ps slew and 1.5 fF of wire between the two buffers. Wiring the ports
+straight to the partition pins was tried first: sign-off's electrical check
+failed every port so wired, and the ECO padded most transmit ports with hold
+cells (``runs/d2d_top_flat.rst``).
 
 Buses
 -----
@@ -297,17 +323,17 @@ router marker, and left -0.4 ps of setup and +9.6 ps of hold in the flow's
 mode. Sign-off, which times the
 functional mode, finds +6.2 ps there.
 
-The wires from the partitions' transmit pins to the link ports are left to
-the ECO. Against placement's estimates the repairs after the tree and after
-global routing padded them for hold at FF with up to 720 cells in the south
-strip, and sized some port buffers down to delay cells, all of which cost
-90 ps and more at SS against the partitions' transmit budget, while the
-routed layout needed none of it. So ``post_cts.tcl`` marks those wires and
-their buffers ``dont_touch``, and the ECO frees them, takes off any hold cell
-and any delay-cell sizing there, keeps the port buffers' size, and lets its
-repair put back only what hold needs on the routed layout. In the release
-1.0 run it found nothing to repair anywhere, with +11.8 ps of setup and
-+10.4 ps of hold.
+The wires from the partitions' transmit pins to the link ports, and their
+buffers, are ``dont_touch`` from the tree stage to the end. Against
+placement's estimates the repairs after the tree and after global routing
+padded them for hold at FF with up to 720 cells in the south strip, and sized
+some port buffers down to delay cells, all of which cost 90 ps and more at SS
+against the partitions' transmit budget. Release 1.0 let the ECO free them
+and repair only what the routed layout needed; its repair then still put
+hold cells on 609 transmit ports in one trial, against a hold slack of
++20.6 ps there without them. On the routed layout hold at FF on these ports
+meets by that much with no padding, so the ECO leaves them alone and only
+counts them.
 
 Finishing
 ---------

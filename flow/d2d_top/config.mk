@@ -15,9 +15,10 @@ export CORNER = WC
 
 # The platform assigns its own list after this file, so the override keeps
 # ours. Flops without a scan twin are barred, and scan flops and clock gates
-# come only from the scan swap and the RTL.
+# come only from the scan swap and the RTL. The full adder is barred as in
+# synthesis, since the view writer drops paths through its carry-to-sum arc.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* \
-  ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+  ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* FAx1*
 
 # partition views: LINK_LEF, and the timing views LINK_LIB_SLOW and
 # LINK_LIB_FAST once the partition has them, from the make call

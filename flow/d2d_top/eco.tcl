@@ -74,84 +74,19 @@ lassign [map_window $map_pins] setup hold
 utl::report "eco: map SRAM clock on $trim_master from [$trim_feed getName], setup [format %.1f $setup] ps,\
   hold [format %.1f $hold] ps at its pins"
 
-# Hold delay on the link transmit outputs
-# The tree and global-route stages pad the transmit outputs for hold at FF
-# against the clock arrivals of placement, with hold cells and by sizing the
-# port buffers down to delay cells. With the routed parasitics and the
-# balanced partition clocks most of that delay is not needed, and at SS it
-# counts against the partitions' transmit budget. The padding comes out, and
-# the repair below puts back only what hold needs now.
-set released 0
-set released_nets {}
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# Link transmit outputs
+# Each partition's transmit pin drives its port through one BUFx4f of the
+# top's. The tree stage marked these wires and buffers dont_touch, and they
+# stay so here: hold at FF meets there by 20 ps or more without padding, and
+# the repair would otherwise pad them against its margin, which costs the
+# partitions' transmit budget at SS.
+set transmit_ports 0
 foreach bterm [$block getBTerms] {
-  if {![string match {lnk*_tx_*} [$bterm getName]]} {
-    continue
+  if {[string match {lnk*_tx_*} [$bterm getName]] && [[$bterm getNet] isDoNotTouch]} {
+    incr transmit_ports
   }
-
-  # The tree stage left these wires and buffers alone for the ECO.
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    unset_dont_touch [get_nets [$net getName]]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    unset_dont_touch [get_cells [$driver getName]]
-    set net [[$driver findITerm A] getNet]
-  }
-
-  # Back from the port to the partition's pin, through buffers alone: a
-  # hold cell goes, and its input net with it.
-  set net [$bterm getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
-      break
-    }
-    set cell [$driver getInst]
-    set feed [[$cell findITerm A] getNet]
-    if {![string match hold* [$cell getName]]} {
-      # A buffer that was sized down to a delay cell gets its size back and
-      # keeps it: the repair would otherwise spend the transmit path's setup
-      # slack, which belongs to the partition's budget.
-      if {[string match HB* [[$cell getMaster] getName]]} {
-        $cell swapMaster $port_buffer
-        lappend released_nets $feed
-        incr released
-      }
-      set_dont_touch [get_cells [$cell getName]]
-      lappend released_nets $net
-      set net $feed
-      continue
-    }
-    if {[$feed getITermCount] != 2 || [$feed getBTermCount] != 0} {
-      break
-    }
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source $iterm
-      }
-    }
-    $source disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $feed
-    $source connect $net
-    incr released
-  }
-  lappend released_nets $net
 }
-utl::report "eco: $released hold cells taken off or sized back on the link transmit outputs"
+utl::report "eco: $transmit_ports link transmit outputs left dont_touch"
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -164,7 +99,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 
-if {!$trimmed && !$released && $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0} {
+if {!$trimmed && $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0} {
   utl::report "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
@@ -197,9 +132,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-}
-foreach net $released_nets {
-  dict set touched [$net getName] $net
 }
 if {$trimmed} {
   dict set touched [$start_feed getName] $start_feed

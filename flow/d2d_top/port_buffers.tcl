@@ -12,8 +12,47 @@ proc port_buffer {net} {
   return ""
 }
 
-# The flow's port buffering passes over inputs that reach only partition
-# pins (no timing view yet) or scan inputs, so those get theirs here.
+proc partition_pins_only {net {buffer ""}} {
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr found
+  }
+  return [expr {$found > 0}]
+}
+
+# Transmit output buffers
+# Each transmit output leaves its partition through the partition's own port
+# buffer, which then drives only this buffer's input 2 um away. The flow's
+# BUFx2 took 57 ps at SS to drive the port's 10 fF, all of it counted against
+# the partition's transmit budget; a BUFx4f in LVT takes 34 ps for 2 ps more
+# at the partition's buffer. Sign-off asks for a buffer of the top's at every
+# port, so the port cannot be wired to the partition pin itself.
+set transmit_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffer [port_buffer $net]
+  if {$buffer eq ""} {
+    continue
+  }
+  set inner [[$buffer findITerm A] getNet]
+  if {$inner eq "NULL" || [$inner getBTermCount] != 0 || ![partition_pins_only $inner $buffer]} {
+    continue
+  }
+  $buffer swapMaster $transmit_master
+  incr swapped
+}
+
+# An input that the flow's port buffering passed over gets its buffer here.
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -52,4 +91,4 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr moved
 }
-puts "port buffers: $added added, $moved pulled to their pins"
+puts "port buffers: $swapped on partition outputs made BUFx4f, $added added, $moved pulled to their pins"

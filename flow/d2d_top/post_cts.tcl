@@ -190,12 +190,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Link transmit outputs
-# Their hold is judged by the ECO on the routed layout. Against placement's
-# estimates the repairs here pad them with delay that sign-off doesn't need,
-# which crowds the south strip, pushes the port buffers off their pins and,
-# at SS, eats the partitions' transmit budget. So the wires from the
-# partitions' transmit pins to the ports, and their buffers, are left alone
-# until then.
+# Each partition's transmit pin drives its port through one BUFx4f, and hold
+# at FF meets there without padding. Against placement's estimates the
+# repairs of this stage, of global routing and of the ECO would pad them
+# anyway, which crowds the south strip and, at SS, eats the partitions'
+# transmit budget. So the wires from the partitions' transmit pins to the
+# ports, and their buffers, stay dont_touch to the end.
 set ::transmit_nets {}
 foreach bterm [$block getBTerms] {
   if {![string match {lnk*_tx_*} [$bterm getName]]} {
@@ -218,7 +218,7 @@ foreach bterm [$block getBTerms] {
     set net [[$driver findITerm A] getNet]
   }
 }
-utl::report "post_cts: [llength $::transmit_nets] transmit nets left to the ECO"
+utl::report "post_cts: [llength $::transmit_nets] transmit nets left dont_touch"
 
 # timing repair
 repair_timing_helper
