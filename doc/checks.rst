@@ -109,9 +109,10 @@ the final layouts. Each LEF's size and pins (names and directions) must match
 the final DEF's die and pins, and each Liberty file's pins the LEF's. The
 arcs of each corner are compared with a fresh timing run of the final
 netlist with that corner's parasitics (``flow/common/port_timing.tcl``), in
-the tool that wrote the views: setup and hold of the first and last bit of
-every input bus and of every single input, and the early and late clock to
-output of the outputs, at zero input slew and a 10 fF load. An arc passes
+the tool that wrote the views: setup and hold of every input bit and the
+early and late clock to output of every output bit, at zero input slew and a
+10 fF load (the top's 1,629 signal ports and the partition's 1,325 take about
+ten seconds a corner). An arc passes
 within 5 ps, or 2% where that is more. Clock-to-output arcs carry no on-chip
 variation derate, since the level above applies its own, and the load index
 of their tables counts the port's own wire. A file that can't be read, a

@@ -315,20 +315,6 @@ def view_arcs(library, pins, clock, load, path):
 
 # fresh timing run
 
-def sample(pins):
-    """First and last bit of every bus, and every single port."""
-    groups = {}
-    for name in sorted(pins):
-        base = re.sub(r"\[\d+\]$", "", name)
-        index = re.search(r"\[(\d+)\]$", name)
-        groups.setdefault(base, []).append((int(index.group(1)) if index else 0, name))
-    chosen = []
-    for base in sorted(groups):
-        bits = sorted(groups[base])
-        chosen.extend(sorted({bits[0][1], bits[-1][1]}))
-    return chosen
-
-
 def view_sdc(name, source, out):
     """The level's constraints without input drivers, as the views were written."""
     text = read_text(source, "constraints")
@@ -449,7 +435,7 @@ def check_level(args, name, pool):
     if len(clocks) != 1:
         return [f"{len(clocks)} clock pins in the Liberty, expected one"], None
     clock = clocks.pop()
-    chosen = sample(signal)
+    chosen = sorted(signal)
     inputs = [pin for pin in chosen if signal[pin] == "INPUT" and pin != clock]
     outputs = [pin for pin in chosen if signal[pin] == "OUTPUT"]
     sdc, load = view_sdc(name, args.sdc or os.path.join(ROOT, "constraints", f"{name}.sdc"), args.out)
