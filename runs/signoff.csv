@@ -19,15 +19,15 @@ d2d_top,bench_nak_replay_cycles,5
 d2d_top,bench_reads_per_kcycle,1000
 d2d_top,bench_request_latency_cycles,10
 d2d_top,bench_writes_per_kcycle,500
-d2d_top,cell_area_um2,2894.54
+d2d_top,cell_area_um2,2978.84
 d2d_top,core_area_um2,37715.3
 d2d_top,die_area_um2,37715.3
 d2d_top,excepted_endpoints,0
 d2d_top,exceptions,2
-d2d_top,hold_slack_ns,0.008281
+d2d_top,hold_slack_ns,0.010385
 d2d_top,period_ns,0.909
-d2d_top,power_mw,259.125
-d2d_top,setup_slack_ns,0.006214
-d2d_top,synth_cells,13956
+d2d_top,power_mw,258.92
+d2d_top,setup_slack_ns,0.014131
+d2d_top,synth_cells,14978
 d2d_top,timed_endpoints,21304
-d2d_top,wire_length_um,162781
+d2d_top,wire_length_um,163214
