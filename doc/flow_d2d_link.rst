@@ -192,8 +192,8 @@ come from the path outside it. They are counted from the mean clock arrival
 at the port registers (``at_mean_arrival``), and the same set holds in all
 four placements. The period is 909 ps and the setup uncertainty 27 ps, which
 leaves 882 ps for a register-to-register path. The figures in parentheses are
-the worst of the four placements in flat timing at SS on the top's layout of
-run ``d2d_top_route_13``, against each copy's own mean clock arrival.
+the worst of the four placements in flat timing at SS in the release 1.1
+run, against each copy's own mean clock arrival.
 
 ============================ ======== ======== =================================================
 ports                        input    output   outside path
@@ -202,34 +202,36 @@ ports                        input    output   outside path
 ``ftout_*``                                    driving an outer copy's input register: two ports
                                                in series leave 882 - 2 x 422 = 38 ps for the
                                                4 um channel and the skew between the copies
-``tx_*``                     none     430 ps   the top's 360 ps, its port buffer and the
-                                               strip's wire (up to 467 ps, over the budget:
-                                               see below)
-``rx_*``                     520 ps   none     the top's 410 ps, its port buffer, the strip's
-                                               wire and the hold delay that the top adds at FF
-                                               (up to 496 ps)
+``tx_*``                     none     430 ps   the top's 360 ps, its ``BUFx4f`` port buffer
+                                               and the strip's wire (up to 404 ps)
+``rx_*``                     520 ps   none     the top's 410 ps, its port buffer and the
+                                               strip's wire (up to 451 ps)
 ``rst_n``                    300 ps   none     the last stage of the reset pipeline in the
                                                north channel, then a fanout tree of about
                                                500 ps inside
 ``scan_in``                  500 ps   none     the top's 455 ps and its port buffer (up to
-                                               479 ps)
+                                               493 ps)
 ``cfg_link_enable``,         450 ps   450 ps   the hub's enable register across the north
 ``scan_out``                                   channel, and the scan outputs alike
 shift mode, every port       3 ns     3 ns     at 10 ns, 4 ns are left for the top's wire
                                                between two partitions' scan ports
 ============================ ======== ======== =================================================
 
-The transmit budget is the one that doesn't hold. Flat timing needs 445 to
-467 ps outside the partition there, because the top's port buffer takes 60 to
-125 ps at SS on top of the specification's 360 ps. Every transmit path meets
-with 150 ps or more, since the partition delivers its data early. A looser
-transmit budget (460 to 520 ps) made synthesis upsize the transmit path and
-took the starting utilization from 56.4% to 56.7 to 57.2%, against the
-specification's 56%, so the budget stays at 430 ps and the miss is listed.
-The top's ECO takes off the hold delay that its earlier repairs put on the
-transmit wires against placement's estimates (up to 720 cells, 90 ps at SS)
-and keeps those wires' buffers at their size, which took the worst from 500
-to 467 ps.
+In release 1.0 the transmit budget did not hold: flat timing needed up to
+434.3 ps outside the partition, because the top's ``BUFx2`` took 72 ps at SS
+to drive the port. The top now buffers these ports with ``BUFx4f`` in LVT and
+keeps the repairs off them, which leaves 397.6 to 404.2 ps
+(``runs/d2d_top_flat.rst``). A looser transmit budget (460 to 520 ps) had
+taken the starting utilization from 56.4% to 56.7 to 57.2%, against the
+specification's 56%. That came from synthesis mapping adders and XOR trees
+elsewhere in the partition to gates in place of full adders, not from the
+transmit path, whose registers only went to LVT at 520 ps.
+
+The receive budget was raised to 520 ps when the top added hold delay on
+these inputs at FF and the layouts of release 1.0 needed up to 496 ps. The
+top adds none now, and flat timing needs at most 451 ps, so 69 ps of the
+budget are unused. The partition meets it with room and is not closed again
+for a tighter one.
 
 Every minimum delay is 0, so hold is met inside the partition on its own.
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``clk`` by ``BUFx4``) and outputs
@@ -241,7 +243,7 @@ register is a few um away, while for an outer copy the "hub" is the inner
 copy's station, up to 40 um from its west edge. Inside, 422 ps reach from the
 pin to the register, which covers an input buffer and 40 um of M6 with room.
 
-Flat timing of the release 1.0 run (``runs/release_1.0.rst``) gives each
+Flat timing of the release 1.1 run (``runs/release_1.1.rst``) gives each
 copy's worst figure outside the partition, in ps in ``func``, against the
 budgets of both modes. Columns 0 to 3 are ``u_link0`` to ``u_link3``. The
 table is written by ``scripts/budget_table.py`` from that run's flat timing
@@ -250,22 +252,23 @@ logs. In ``shift`` every figure stays under 2.2 ns against 3 ns.
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
-``hub_*``           inp 460  3000  295  246  246  295  134  105  104  134
-``hub_*``           out 460  3000  322  281  317  322  152  148  167  152
-``ftin_*``          inp 460  3000  -    241  230  -    -    119  113  -
-``ftin_*``          out 460  3000  -    249  296  -    -    129  154  -
-``ftout_*``         inp 460  3000  -    283  283  -    -    131  131  -
-``ftout_*``         out 460  3000  -    301  301  -    -    145  145  -
-``tx_*``            out 430  3000  434  429  426  431  396  392  389  394
-``rx_*``            inp 520  3000  484  447  454  488  439  427  432  441
-``rst_n``           inp 300  3000  160  121  140  170  66   48   55   72
-``cfg_link_enable`` inp 450  3000  280  257  205  314  133  110  88   134
-``scan_in*``        inp 500  3000  319  494  497  319  146  472  474  148
-``scan_out*``       out 450  3000  186  327  329  186  99   156  154  100
+``hub_*``           inp 460  3000  307  226  235  295  138  106  113  136
+``hub_*``           out 460  3000  314  301  327  330  150  136  165  154
+``ftin_*``          inp 460  3000  -    245  229  -    -    113  118  -
+``ftin_*``          out 460  3000  -    284  331  -    -    135  160  -
+``ftout_*``         inp 460  3000  -    271  282  -    -    126  128  -
+``ftout_*``         out 460  3000  -    314  309  -    -    150  152  -
+``tx_*``            out 430  3000  398  404  399  404  380  379  378  381
+``rx_*``            inp 520  3000  451  446  446  446  429  429  428  428
+``rst_n``           inp 300  3000  174  116  139  120  88   58   60   58
+``cfg_link_enable`` inp 450  3000  298  206  179  248  144  96   82   114
+``scan_in*``        inp 500  3000  311  488  493  315  143  472  473  147
+``scan_out*``       out 450  3000  199  351  337  208  95   154  163  100
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 
-Every bundle holds in all four placements but the transmit outputs of the
-outer copies, 4.3 ps and 1.0 ps over (see above). A dash marks a bundle that
+Every bundle holds in all four placements. The tightest are the inner
+copies' scan inputs (493 ps against 500) and the transmit outputs (404 ps
+against 430). A dash marks a bundle that
 no path uses in that copy: the outer copies' feedthrough is tied off.
 
 The SDC has three modes. ``func`` holds ``scan_en`` at 0 and ``shift`` holds

@@ -364,24 +364,25 @@ What the runs showed
 
 The record of each run is in ``runs/d2d_top_place.rst``,
 ``runs/d2d_top_route.rst``, ``runs/d2d_top_drop.rst`` and
-``runs/d2d_top_flat.rst``. The release 1.0 run (``runs/release_1.0.rst``)
+``runs/d2d_top_flat.rst``. The release 1.1 run (``runs/release_1.1.rst``)
 gave these figures:
 
 ========================================= ==========================================
 figure                                    value
 ========================================= ==========================================
 die                                       364.716 x 103.41 um, 37,715 um2
-hub cells from synthesis                  13,956
+hub cells from synthesis                  14,978 (13,956 in release 1.0, with full
+                                          adders)
 scan flops                                3,523, at the end of eight chains of 440
                                           or 441
-cells placed at the top                   21,565
-worst setup and hold after the ECO        +11.8 ps and +10.4 ps (flow mode, SS and
+cells placed at the top                   22,338
+worst setup and hold after the ECO        +12.2 ps and +9.5 ps (flow mode, SS and
                                           FF, extracted)
-worst setup and hold in sign-off          +6.5 ps at SS and +11.6 ps at FF
-global route overflow                     94 tracks, which detailed routing clears
+worst setup and hold in sign-off          +14.1 ps at SS and +10.4 ps at FF
+global route overflow                     77 tracks, which detailed routing clears
 detailed route violations                 0
-clock latency at SS                       447 ps to the hub's mean register; the
-                                          partitions' means 462.9 to 471.7 ps in
+clock latency at SS                       453 ps to the hub's mean register; the
+                                          partitions' means 478.9 to 485.4 ps in
                                           flat timing
 static drop                               1.79% on VDD, 1.74% on VSS
 ========================================= ==========================================
@@ -439,9 +440,9 @@ Open items
 * The map SRAM's address pins are fed from the AHB-Lite inputs through a few
   gates, so the window between their setup (the inputs' 500 ps budget) and
   their 50 ps hold at FF is about 20 ps wide. The ECO moves the SRAM's clock
-  into it. In the release 1.0 run hold there is +16.0 ps in the top's
-  sign-off, and flat timing's worst hold at FF, +10.5 ps, lies elsewhere
-  (+5.3 and +9.2 ps in run ``d2d_top_route_13``). A register in front of the
+  into it. In the release 1.1 run its pins keep +14.3 ps of setup at SS and
+  +11.4 ps of hold at FF, with 167 delay cells in front of 35 of its 44
+  inputs, and flat timing's worst hold at FF, +9.4 ps, lies elsewhere. A register in front of the
   address would widen the window at the cost of a wait state on map reads,
   and the RTL stays frozen.
 * M2 and M3 carry 41 to 63% of a forward bus's wire length at the top

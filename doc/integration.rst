@@ -239,8 +239,9 @@ Timing at the ports
 
 The delivered SDC holds the specification's budgets, counted from the mean
 clock arrival at the block's registers. The clock reaches that mean
-447 ps, 310 ps and 232 ps after ``clk``'s pin at SS, TT and FF (release 1.0
-run), which is the insertion delay that the chip's tree must allow for.
+444 ps, 313 ps and 238 ps after ``clk``'s pin at SS, TT and FF (the
+release 1.1 views, ``d2d_top_CORNER.clock``), which is the insertion delay
+that the chip's tree must allow for.
 
 =============================== ============= ================
 ports                           budget        shift mode
@@ -254,6 +255,36 @@ resets, scan                    455 ps        2 ns
 
 Every minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
 outputs load 10 fF in the block's own timing.
+
+Every signal port but ``clk`` and the unread ``ahb_htrans[0]`` has a buffer
+of the block's own next to its pin. The link ports' buffers sit in the strip
+under the partitions:
+
+=============================== ======================= =======================
+ports                           buffer at the pin       drives or is driven by
+=============================== ======================= =======================
+``lnkN_tx_*``                   ``BUFx4f`` (LVT)        the partition's own
+                                                        port buffer, 2 um away
+``lnkN_rx_*``, ``scan_in[7:0]`` ``BUFx2``, a few        one partition pin
+                                ``BUFx4``
+fabric, AHB-Lite, resets,       ``BUFx2`` and larger    the hub's logic or its
+``scan_en``, ``scan_out[7:0]``                          registers
+=============================== ======================= =======================
+
+Inside, the partitions' ports meet one set of budgets in all four
+placements. Flat timing of the release 1.1 run at SS needs, outside each
+partition, at most:
+
+=============== ======== ======== ======== ======== ========
+bundle          budget   u_link0  u_link1  u_link2  u_link3
+=============== ======== ======== ======== ======== ========
+``tx_*``        430 ps   397.6 ps 404.2 ps 398.7 ps 404.0 ps
+``rx_*``        520 ps   450.6 ps 445.5 ps 446.3 ps 445.8 ps
+``scan_in``     500 ps   310.8 ps 487.6 ps 492.7 ps 315.3 ps
+=============== ======== ======== ======== ======== ========
+
+The other bundles and the FF figures are in *Link partition floorplan and
+flow*, section "Port budgets".
 
 Latency
 ~~~~~~~
@@ -289,18 +320,6 @@ arrangement is assumed.
 
 The SRAMs have no built-in self-test and no scan bypass in this block, so
 they are tested only through the logic around them.
-
-The block is not signed off. Release 1.0 leaves these items open, each
-listed in ``signoff/pending`` with its figure:
-
-* The partitions' transmit outputs need up to 434.3 ps outside the
-  partition in flat timing at SS, against the partition's budget of 430 ps.
-  Every transmit path meets, with 150 ps or more, but a partition that used
-  its whole budget would miss by up to 4.3 ps at the top's ports.
-* The top's timing view of ``fab_wd_valid`` at SS differs from a fresh timing
-  run by 7.0 ps (hold) and 6.1 ps (setup), more than the 6.4 and 5.0 ps that
-  the views' check allows. The chip should time that input from the netlist
-  and SPEF, or allow the difference.
 
 The map SRAM's address comes from the AHB-Lite inputs through a few gates,
 so its window between setup and hold is about 20 ps wide. It meets in the

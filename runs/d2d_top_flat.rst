@@ -94,10 +94,11 @@ budget is the top's own (410 and 455 ps) plus the port buffer, the strip's
 wire and, for the receive inputs, the hold delay that the top adds at FF.
 The partition meets both raised budgets with 119 ps and 108 ps to spare.
 
-The transmit budget could not follow. With 520 ps, then 500 ps, synthesis
-upsized the partition's transmit path, and the partition's starting
-utilization rose from 56.4% to 56.7% and 57.2%, against the
-specification's 56%. CI on commit ``610bf0e`` failed on it:
+The transmit budget could not follow. With 520 ps, then 500 ps, the
+partition's starting utilization rose from 56.4% to 56.7% and 57.2%, against
+the specification's 56%. (This record first said that synthesis upsized the
+transmit path. A comparison of the netlists, in the section on release 1.1
+below, shows that it did not.) CI on commit ``610bf0e`` failed on it:
 
 .. code-block:: text
 
@@ -123,3 +124,109 @@ top-level port needs, which takes 60 to 125 ps at SS, against 430 ps. Every
 transmit path meets, with 150 ps or more, because the partition delivers
 its data well before its budget. The miss stands in ``signoff/pending``
 under ``flat_timing``.
+
+Release 1.1: the transmit port buffers
+--------------------------------------
+
+The transmit path outside the partition, in the release 1.0 layout, for the
+worst copy (``u_link0``, ``tx_data[177]``, flat at SS):
+
+=================================== ========= ==========
+point                               delay     arrival
+=================================== ========= ==========
+partition's port buffer, output     74.1 ps   735.3 ps
+strip wire to the top's buffer      2.8 ps    738.1 ps
+top's ``BUFx2``, 10 fF port load    71.7 ps   809.8 ps
+port                                0.7 ps    810.5 ps
+=================================== ========= ==========
+
+The top's buffer took as long as the partition's own, since it drives the
+port's 10 fF from a small input. We tried first to leave it out, so that the
+partition's buffer drives the port through the strip's 2 um of wire. Flat
+timing was not the obstacle, sign-off was. Its electrical check takes a
+partition pin for logic, and failed every port wired straight to one:
+
+.. code-block:: text
+
+   fail port_buffers: 567 ports meet logic with no buffer or pad between: lnk0_rx_ack_seq[0], ...
+   fail port_buffers: 423 ports meet logic with no buffer or pad between: lnk0_tx_data[104], ...
+
+(the first with the receive inputs unbuffered too, the second with the
+transmit outputs alone). In the second trial the ECO's repair also put hold
+cells on the other 609 transmit ports, though hold at FF met by +20.6 ps
+there without them, and flat timing needed 489 to 507 ps outside.
+
+So every port keeps a buffer of the top's, and the transmit ports get a fast
+one. In the timer at SS, with the partition's buffer taking a 131 ps slew:
+
+================== =============== ============ ========
+top's buffer       partition's     top's        sum
+                   buffer          buffer
+================== =============== ============ ========
+``BUFx2`` RVT      62.4 ps         57.2 ps      119.6 ps
+``BUFx4`` RVT      62.4 ps         58.1 ps      120.5 ps
+``BUFx3`` LVT      62.8 ps         37.3 ps      100.1 ps
+``BUFx4f`` LVT     64.2 ps         34.0 ps      98.2 ps
+``BUFx6f`` LVT     64.8 ps         29.9 ps      94.8 ps
+================== =============== ============ ========
+
+``BUFx4`` in RVT, tried in run 15, is no faster than ``BUFx2``. We took
+``BUFx4f`` in LVT, 3 ps from the largest for less input capacitance and
+area. ``port_buffers.tcl`` swaps the transmit buffers to it after global
+placement, and the wires and buffers stay ``dont_touch`` through the ECO,
+so no repair pads them. The receive and scan inputs keep the flow's
+buffers. The top adds no hold delay on them at FF any more (release 1.0 had
+15 repair buffers there); their flat hold slack at FF is 17.3 ps or more.
+
+Per copy, flat at SS (outside the partition and setup slack) and FF (hold
+slack), release 1.0 and release 1.1:
+
+======== ========== ============== =============== ==============
+copy     bundle     outside, SS    setup, SS       hold, FF
+======== ========== ============== =============== ==============
+u_link0  tx_*       434.3 -> 397.6 143.9 -> 176.5  70.3 -> 59.4
+u_link1  tx_*       428.9 -> 404.2 147.0 -> 168.4  66.7 -> 59.3
+u_link2  tx_*       425.5 -> 398.7 151.6 -> 174.3  64.7 -> 58.5
+u_link3  tx_*       431.0 -> 404.0 147.1 -> 170.3  68.5 -> 59.9
+u_link0  rx_*       484.5 -> 450.6 167.1 -> 185.8  24.2 -> 19.1
+u_link1  rx_*       447.0 -> 445.5 188.4 -> 191.9  18.1 -> 19.4
+u_link2  rx_*       453.9 -> 446.3 185.2 -> 187.7  23.4 -> 17.3
+u_link3  rx_*       487.8 -> 445.8 164.2 -> 190.8  26.9 -> 18.3
+u_link0  scan_in    318.6 -> 310.8 301.1 -> 311.4  124.4 -> 125.5
+u_link1  scan_in    493.7 -> 487.6 118.1 -> 121.6  32.9 -> 31.2
+u_link2  scan_in    497.2 -> 492.7 115.6 -> 118.0  35.1 -> 32.1
+u_link3  scan_in    318.7 -> 315.3 305.6 -> 295.0  122.7 -> 123.3
+======== ========== ============== =============== ==============
+
+Budgets: ``tx_*`` 430 ps, ``rx_*`` 520 ps, ``scan_in`` 500 ps. Flat timing
+passes, and ``flat_timing`` has left ``signoff/pending``. The receive
+budget now has 69 ps unused; it was raised to 520 ps for the top's hold
+delay and the slower layouts of release 1.0, and the partition is not
+re-closed for it.
+
+The looser transmit budget and synthesis
+----------------------------------------
+
+We synthesized the partition with transmit budgets of 430, 460 and 520 ps
+and compared the netlists by module and by cell type. Every cell that
+synthesis names by its module (registers, clock gates and the gates it keeps
+by name) comes out in the same count in all three; the change lies among the gates
+that it names by number alone, so it is found by cell type:
+
+================================ =========== =========== ===========
+figure                           430 ps      460 ps      520 ps
+================================ =========== =========== ===========
+cells, SRAMs aside               12,227      12,428      12,330
+logic area, SRAMs aside          1,848.8 um2 1,868.5 um2 1,860.5 um2
+``FAx1``                         519         361         414
+``XOR2x2`` and ``XNOR2x2``       1,186       1,475       1,399
+transmit registers in LVT        0           0           258
+================================ =========== =========== ===========
+
+At 460 ps nothing on the transmit path changes: the transmit registers keep
+their cells, and the growth is adders and XOR trees mapped to XOR gates in
+place of full adders, among the numbered gates elsewhere in the partition.
+At 520 ps, with 389 ps left inside, synthesis also swaps the 258 transmit
+registers to LVT, which costs no area. So the utilization rise came from a
+different mapping elsewhere, not from upsizing the transmit path.
+

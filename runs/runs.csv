@@ -38,3 +38,11 @@ d2d_link_route_8,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,14a8f9b,first clean mak
 d2d_top_route_17,d2d_top,signoff,6.5,0.0,11.6,94,0,37715,14a8f9b,first clean make signoff: FAIL on record only (cell area recorded from an older layout); own checks: floorplan DEF missing for the utilization check, bus plan station walk too short, flat transmit 434.3 ps, one view arc
 d2d_link_route_9,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,a0cb607,release 1.0: SIGNOFF PASS
 d2d_top_route_18,d2d_top,signoff,6.5,0.0,11.6,94,0,37715,a0cb607,release 1.0: SIGNOFF PASS; flat timing fails on the outer copies' transmit outputs (434.3 and 431.0 ps against 430) and the views check on one top arc (7.0 ps)
+d2d_top_route_19,d2d_top,gds,6.8,0.0,6.6,,0,37715,uncommitted,full adder barred; every port wired to a partition pin left unbuffered: sign-off electrical fails 567 receive and scan inputs; ECO pads the transmit ports with hold cells; flat transmit 489 to 507 ps
+d2d_top_route_20,d2d_top,gds,12.2,0.0,-0.9,,0,37715,uncommitted,transmit outputs alone unbuffered: sign-off electrical fails 423 of them; ECO puts hold cells on the other 609 (+20.6 ps of hold without them); map SRAM hold -0.9 ps at FF
+d2d_top_route_21,d2d_top,gds,14.1,0.0,10.4,77,0,37715,uncommitted,transmit port buffers BUFx4f LVT kept dont_touch through the ECO: electrical and slack pass; flat transmit 404.2 ps; views within 1.5 ps on every port
+d2d_top_route_22,d2d_top,gds,,,,,,37715,uncommitted,as route_21 without the full adder's bar: ECO sees the map SRAM at +12.6 ps setup and +9.9 ps hold against +12.2 and +9.5 with it; no sign-off run
+d2d_link_route_10,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,5fcc94b,first clean run of release 1.1: SIGNOFF PASS
+d2d_top_route_23,d2d_top,signoff,14.1,0.0,10.4,77,0,37715,5fcc94b,first clean run of release 1.1: FAIL on record only (synthesis cells and cell area moved by the full adder's bar); every own check passes
+d2d_link_route_11,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,731719a,release 1.1: SIGNOFF PASS
+d2d_top_route_24,d2d_top,signoff,14.1,0.0,10.4,77,0,37715,731719a,release 1.1: SIGNOFF PASS; flat timing (transmit 404.2 ps against 430) and every own check pass
