@@ -174,9 +174,10 @@ link         edge of the beat on the port limit
 ============ ============================ =========================
 
 The hub takes one request slot and one write data beat per cycle. It sustains
-one read per cycle and one write every two cycles, spread over the links. An
-AHB access to the map takes one cycle of the map SRAM, in which no request
-moves from ingress to lookup.
+one read per cycle and one write every two cycles, spread over the links.
+Every AHB access to the map, read or write, takes the map SRAM for exactly one
+cycle, and the request path waits for that cycle (section "Registers" gives
+the edge).
 
 Flits
 ~~~~~
@@ -386,8 +387,30 @@ bits   name           description
 15:12  link_error     per link: the replay timer has fired since reset (sticky)
 ====== ============== =====================================================
 
-A map access has one wait state (``hreadyout`` low for one cycle). Register
-accesses have none.
+A map read has two wait states and a map write one. Register accesses have
+none. Every pin of the map SRAM is driven from a register of the slave, so the
+SRAM is used one edge after the address phase by a read and two edges after it
+by a write. In the table, E0 is the edge that ends the address phase of the
+map access, and E1 to E3 are the edges after it.
+
+===== ============================================ ============================================
+edge  map read                                     map write
+===== ============================================ ============================================
+E0    index ``haddr[9:2]`` registered,             index ``haddr[9:2]`` registered,
+      ``hreadyout`` low after it                   ``hreadyout`` low after it
+E1    SRAM read, ``hreadyout`` stays low           ``hwdata`` registered with MAP_HIGH,
+                                                   ``hreadyout`` high after it
+E2    entry bits 31:0 into ``hrdata`` and bits     SRAM write, end of the data phase
+      33:32 into MAP_HIGH, ``hreadyout`` high
+      after it
+E3    end of the data phase, ``hrdata`` taken
+===== ============================================ ============================================
+
+The SRAM edge (E1 of a read, E2 of a write) is the cycle that the access
+takes from the request path, because no request moves from ingress to lookup
+on it. A write stores the MAP_HIGH value that stands at E1, which includes a
+MAP_HIGH write just before the map write. An access that gets an ERROR
+response does not use the SRAM.
 
 Resets
 ------
@@ -415,6 +438,15 @@ first cycles after ``rst_n``     the fabric port stays not ready, and AHB
                                  ``hresp`` OKAY, no transfer is taken. The
                                  request path, LINK_EN, STATUS and the map are
                                  unchanged, and traffic continues
+``hresetn`` low in a map access  a map write is cancelled by ``hresetn`` low
+(edges as in Registers)          between E0 and E1. The SRAM is then not
+                                 written, and the request path loses no cycle.
+                                 ``hresetn`` low only between E1 and E2 does
+                                 not stop the write, which completes at E2. A
+                                 map read still reads the SRAM at E1, because
+                                 that was decided at E0, but ``hresetn`` low
+                                 between E0 and E2 drops its entry. ``hrdata``
+                                 is then zero and MAP_HIGH is unchanged
 first cycle after ``hresetn``    an AHB transfer in this cycle is taken and
                                  completes normally
 ================================ ==============================================
@@ -425,11 +457,19 @@ Requests meeting on one resource
 =================================== ===========================================
 case                                outcome
 =================================== ===========================================
-AHB map write and a request to that the request in lookup when the write takes
-region in the same cycle            the SRAM sees the old entry; a request that
-                                    reaches lookup after sees the new one
-AHB map read and requests           the map read takes one SRAM cycle; requests
-                                    wait one cycle
+AHB map write and requests to that  a request dispatched at E1 or before goes
+region                              by the old entry, and every later one by
+                                    the new entry. At E2 the request in lookup
+                                    and the queued requests take the new link
+                                    mask while dispatch holds, and the request
+                                    in ingress reads the SRAM after E2
+AHB map read and requests           the read takes the SRAM at E1, and the
+                                    request in ingress moves to lookup one
+                                    cycle later
+AHB map write, then a map read of   the read returns the new entry, also when
+that entry                          its address phase is the cycle before the
+                                    write's E2, because it reads the SRAM at
+                                    the write's E3
 NAK and acknowledge in one cycle    the NAK is taken and the acknowledge
                                     is ignored
 NAK for a flit not outstanding      ignored

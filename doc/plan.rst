@@ -137,7 +137,8 @@ The hub contains, in request order:
   64 beats, which holds 32 lines,
 * four sets of bus launch registers at the hub walls and the capture
   registers for the returns,
-* the AHB-Lite slave with the map access port, ``LINK_EN`` and ``STATUS``.
+* the AHB-Lite slave with ``LINK_EN``, ``STATUS`` and the registers that
+  drive the map SRAM for its accesses.
 
 The partition contains the bus input registers, the feedthrough station, the
 three class queues, the packer, the transmit register, the replay buffer
@@ -235,9 +236,8 @@ The hub takes one request slot and one 256-bit write data beat per cycle.
 Reads sustain one per cycle because the map SRAM is read in each cycle and
 the pipeline does not stall on an empty queue. Writes sustain one every two cycles
 because a line is two beats at ingress and the write buffer's read port sends
-one beat per cycle to one of the four buses. An AHB access to the map takes
-one cycle of the map SRAM and stalls the ingress for that cycle, so the
-throughput runs have no AHB traffic.
+one beat per cycle to one of the four buses. An AHB access to the map stalls
+the ingress (below), so the throughput runs have no AHB traffic.
 
 The links carry this only when the traffic is spread. A flit has 14 payload
 slots in four cycles, which is 3.5 slots per cycle per link. A write is nine
@@ -246,6 +246,34 @@ link can carry. Spread over four links it is about 1.1 slots per cycle each.
 The same spread sets what the far side must return. At 1.1 VC1 slots per
 cycle, 64 link credits last about 57 cycles, so a VC1 credit must come back
 within about 57 cycles of its slot leaving the port to hold the rate.
+
+
+AHB-Lite map access
+-------------------
+
+The AHB-Lite slave drives the map SRAM's enable, write enable, address and
+write data from its own registers, next to the request path's address and
+enable. A map read registers its index at the end of the address phase,
+reads the SRAM on the next edge and registers the entry into ``hrdata`` and
+``MAP_HIGH`` one edge later, so it has two wait states. A map write registers
+its index in the same way and ``hwdata`` at the end of its one wait state,
+and writes the SRAM on the edge that ends its data phase. The interface
+specification, section "Registers", gives both edge by edge.
+
+These registers were added because the SRAM's address and data pins had
+been driven from the block's inputs through a few gates. The setup of the
+AHB-Lite budget, with the inputs arriving 500 ps after the clock, and the
+SRAM's 50 ps of hold at FF then had to be met on one short path. The window
+between them was about 20 ps wide and moved with every clock tree. From
+registers, the SRAM pins have most of a cycle of setup, and their hold is that
+of any register-to-SRAM path.
+
+A map access, read or write, costs the request path exactly one cycle. On its
+SRAM edge no request moves from ingress to lookup. A map write also replaces
+the link mask of the requests in lookup and in the dispatch queue on that
+edge, and dispatch holds for it, so every request that has not yet been
+dispatched goes by the new entry. Request latency and the throughput without
+AHB traffic do not change.
 
 
 Link protocol
@@ -786,6 +814,9 @@ Risks
    * - 56% utilization leaves little room
      - The station and the repeaters are in the partition's count from the
        first synthesis
+   * - AHB-Lite inputs meeting the map SRAM's hold
+     - The slave registers the index and write data, so only registers and the
+       request path drive the SRAM's pins
    * - SRAM inputs need 50 ps of hold
      - Room for hold buffers along each SRAM pin edge
    * - Clock latency differs between hub flops, SRAMs and partition registers

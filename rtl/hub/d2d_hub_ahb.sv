@@ -1,9 +1,10 @@
 // AHB-Lite slave for the map, MAP_HIGH, LINK_EN and STATUS.
-// A map read takes the SRAM on the edge that samples its address phase, and
-// a map write on the edge that ends its wait state with the data straight
-// from hwdata, so the request path loses exactly that edge of the SRAM.
-// Only the transfer state belongs to hresetn, and while rst_n is asserted
-// every access gets an ERROR.
+// Every map SRAM pin comes from a register of this slave. A map read keeps
+// its index from the address phase, reads the SRAM on the next edge and
+// registers the entry one edge later, so it has two wait states. A map write
+// registers hwdata at the end of its one wait state and writes the SRAM on
+// the edge that ends its data phase. Only the transfer state belongs to
+// hresetn, and while rst_n is asserted every access gets an ERROR.
 module d2d_hub_ahb
   import d2d_pkg::*;
 (
@@ -46,9 +47,10 @@ module d2d_hub_ahb
   logic        refuse;
   logic        to_map;
   logic        waiting;
-  logic        map_access;
-  logic        map_is_write;
+  logic        read_capture;
+  logic        write_request;
   logic [7:0]  map_index_q;
+  logic [31:0] map_data_q;
   logic [1:0]  map_high;
   logic [1:0]  map_high_next;
   logic [3:0]  link_enable_next;
@@ -69,33 +71,32 @@ module d2d_hub_ahb
     register_select[2] = ahb_haddr == REG_STATUS;
   end
 
-  // map SRAM port
-  // A map read is decided from the address phase inputs, so the SRAM read
-  // is finished, and registered, by the end of the single wait state.
-  assign map_read = start & !refuse & to_map & !ahb_hwrite;
-  assign map_read_index = ahb_haddr[9:2];
-  assign map_write = hresetn & map_access & map_is_write;
-  assign map_write_index = map_index_q;
-  assign map_write_data = {map_high, ahb_hwdata};
-
   // transfer state
-  // The data phase of a map access or an ERROR is two cycles, with
-  // hreadyout low in the first. Register accesses have none.
+  // A map read waits two cycles (map_read, then read_capture) and a map
+  // write or an ERROR one. map_write follows a map write's wait state, in
+  // the last cycle of its data phase.
   always_ff @(posedge clk) begin
     if (!hresetn) begin
       waiting <= 1'b0;
-      map_access <= 1'b0;
-      map_is_write <= 1'b0;
+      map_read <= 1'b0;
+      read_capture <= 1'b0;
+      write_request <= 1'b0;
+      map_write <= 1'b0;
       ahb_hresp <= 1'b0;
       write_select <= 3'b000;
     end else if (waiting) begin
-      waiting <= 1'b0;
-      map_access <= 1'b0;
+      waiting <= map_read;
+      map_read <= 1'b0;
+      read_capture <= map_read;
+      write_request <= 1'b0;
+      map_write <= write_request;
       write_select <= 3'b000;
     end else begin
       waiting <= start & (refuse | to_map);
-      map_access <= start & !refuse & to_map;
-      map_is_write <= ahb_hwrite;
+      map_read <= start & !refuse & to_map & !ahb_hwrite;
+      read_capture <= 1'b0;
+      write_request <= start & !refuse & to_map & ahb_hwrite;
+      map_write <= 1'b0;
       ahb_hresp <= start & refuse;
       write_select <= (start & !refuse & ahb_hwrite) ? register_select : 3'b000;
     end
@@ -103,20 +104,33 @@ module d2d_hub_ahb
 
   assign ahb_hreadyout = !waiting;
 
+  // map SRAM port
+  // hwdata is registered on every edge, and the SRAM writes the value taken
+  // at the end of a map write's wait state. MAP_HIGH cannot change between
+  // that edge and the SRAM write, so it goes to the SRAM from its own register.
   always_ff @(posedge clk) begin
     if (start) begin
       map_index_q <= ahb_haddr[9:2];
     end
   end
 
+  always_ff @(posedge clk) begin
+    map_data_q <= ahb_hwdata;
+  end
+
+  assign map_read_index = map_index_q;
+  assign map_write_index = map_index_q;
+  assign map_write_data = {map_high, map_data_q};
+
   // registers, with the write of the data phase that ends on this edge
   assign map_high_next = write_select[0] ? ahb_hwdata[1:0] : map_high;
   assign link_enable_next = write_select[1] ? ahb_hwdata[3:0] : link_enable;
   assign no_link_next = no_link_set | (no_link & !(write_select[2] & ahb_hwdata[1]));
 
-  // MAP_HIGH is reset by neither reset, as the map itself.
+  // MAP_HIGH is reset by neither reset, as the map itself. A map read that
+  // sees hresetn in a wait state leaves it unchanged.
   always_ff @(posedge clk) begin
-    if (map_access && !map_is_write) begin
+    if (read_capture && hresetn) begin
       map_high <= map_read_data[33:32];
     end else begin
       map_high <= map_high_next;
@@ -150,8 +164,8 @@ module d2d_hub_ahb
   always_ff @(posedge clk) begin
     if (!hresetn) begin
       ahb_hrdata <= 32'd0;
-    end else if (map_access) begin
-      ahb_hrdata <= map_is_write ? 32'd0 : map_read_data[31:0];
+    end else if (read_capture) begin
+      ahb_hrdata <= map_read_data[31:0];
     end else if (start && !refuse && !ahb_hwrite && !waiting) begin
       ahb_hrdata <= read_value;
     end else begin
