@@ -16,7 +16,7 @@ TOP_RTL = rtl/d2d_pkg.sv $(wildcard rtl/common/*.sv rtl/hub/*.sv) rtl/link/d2d_l
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/d2d_top/base
 
 .PHONY: top-synth top-early top-floorplan top-place top-report top-check top-picture top-bumps \
-  top-cts top-grt top-route top-eco top-final top-layout top-flat top-bus-plan
+  top-cts top-grt top-route top-eco top-final top-layout top-flat top-bus-plan top-map-paths
 
 top-synth: $(TOP_BUILD)/synth/d2d_top.v
 
@@ -102,3 +102,8 @@ top-flat:
 # the bus plan against the routed top and the partition's netlist
 top-bus-plan:
 	python3 scripts/check_bus_plan.py
+
+# setup, hold and delay cells at the map SRAM's pins, on the top's sign-off
+# netlist and parasitics
+top-map-paths:
+	python3 scripts/map_paths.py --out $(TOP_BUILD)/map_paths

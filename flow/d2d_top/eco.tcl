@@ -17,11 +17,11 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # Map SRAM clock
-# The map SRAM's inputs come from the AHB-Lite inputs, late for setup and
-# short for its 50 ps of hold, and hold buffers there cost the same setup.
-# Its clock buffer is moved instead, which shifts the window without
-# touching the data paths: every size, fed where it is and one level up the
-# tree, is tried, and the one with the best of setup and hold at its pins
+# The map SRAM needs 50 ps of hold at its pins, which come from registers
+# close by. Its clock buffer is moved rather than its pins padded, which
+# shifts the window without touching the data paths: every size, fed where
+# it is and one level up the tree, is tried, and the one with the best of
+# setup and hold at its pins
 # stays.
 proc map_window {pins} {
   set setup Inf

@@ -55,8 +55,8 @@ proc driver_input {inst} {
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer, fed from
 # that buffer's input, so that it is clocked with the registers around it.
 # A write buffer SRAM's two clock pins load too much for a shared leaf.
-# The map SRAM is fed one level higher still. Its address comes from the
-# AHB inputs, which leave it little setup slack and too little hold at FF,
+# The map SRAM is fed one level higher still. Its pins come from registers
+# close by, which leave it setup to spare and too little of its 50 ps hold,
 # and the earlier edge shares the two out.
 set feed_levels {fakeram7_256x34 2 fakeregfile_64x64 1}
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
