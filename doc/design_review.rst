@@ -7,7 +7,9 @@ worked concrete cases through it step by step, recomputed its budgets and
 kept only faults they could show with a failing case (R1 to R12). A second
 reading of the revised link protocol found S1 to S6. We changed the plan as
 the table says, and the rules now stand in *Barberton-D2D plan* and
-*Barberton-D2D interface*.
+*Barberton-D2D interface*. T1 came later from the top's sign-off report, not
+from a reading: it changed the AHB-Lite slave's timing after the RTL freeze,
+and that change has had no separate reading of its own.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +193,15 @@ the table says, and the rules now stand in *Barberton-D2D plan* and
        because both dies of a link are reset together, and it is listed as a
        limitation.
      - ``test=resets``
+   * - T1
+     - A map read drives the map SRAM's address from ``ahb_haddr`` on the edge
+       that samples the address phase, and a map write its data from
+       ``ahb_hwdata``. The input budget leaves 409 ps of setup, the SRAM needs
+       50 ps of hold at FF, and the hold buffers on those few gates eat the
+       setup. The window was about 20 ps wide, and these were the top's worst
+       paths (+6.5 ps in release 1.0).
+     - medium
+     - The slave registers every AHB-Lite signal that reaches the SRAM. A map
+       read has two wait states, a map write one, and each still costs the
+       request path one cycle.
+     - ``test=map``, ``test=resets``, ``runs/d2d_top_map.rst``

@@ -193,7 +193,8 @@ at the port registers (``at_mean_arrival``), and the same set holds in all
 four placements. The period is 909 ps and the setup uncertainty 27 ps, which
 leaves 882 ps for a register-to-register path. The figures in parentheses are
 the worst of the four placements in flat timing at SS in the release 1.1
-run, against each copy's own mean clock arrival.
+run, against each copy's own mean clock arrival (release 1.2, with the same
+partition, in the table below).
 
 ============================ ======== ======== =================================================
 ports                        input    output   outside path
@@ -228,10 +229,11 @@ elsewhere in the partition to gates in place of full adders, not from the
 transmit path, whose registers only went to LVT at 520 ps.
 
 The receive budget was raised to 520 ps when the top added hold delay on
-these inputs at FF and the layouts of release 1.0 needed up to 496 ps. The
-top adds none now, and flat timing needs at most 451 ps, so 69 ps of the
-budget are unused. The partition meets it with room and is not closed again
-for a tighter one.
+these inputs at FF and the layouts of release 1.0 needed up to 496 ps. In
+release 1.1 the top added none, and flat timing needed at most 451 ps, 69 ps
+under the budget. In release 1.2 the top's repair put a hold cell on three
+receive inputs and flat timing needs at most 479 ps. The partition meets the
+budget with room and is not closed again for a tighter one.
 
 Every minimum delay is 0, so hold is met inside the partition on its own.
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``clk`` by ``BUFx4``) and outputs
@@ -243,7 +245,7 @@ register is a few um away, while for an outer copy the "hub" is the inner
 copy's station, up to 40 um from its west edge. Inside, 422 ps reach from the
 pin to the register, which covers an input buffer and 40 um of M6 with room.
 
-Flat timing of the release 1.1 run (``runs/release_1.1.rst``) gives each
+Flat timing of the release 1.2 run (``runs/release_1.2.rst``) gives each
 copy's worst figure outside the partition, in ps in ``func``, against the
 budgets of both modes. Columns 0 to 3 are ``u_link0`` to ``u_link3``. The
 table is written by ``scripts/budget_table.py`` from that run's flat timing
@@ -252,22 +254,22 @@ logs. In ``shift`` every figure stays under 2.2 ns against 3 ns.
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
-``hub_*``           inp 460  3000  307  226  235  295  138  106  113  136
-``hub_*``           out 460  3000  314  301  327  330  150  136  165  154
-``ftin_*``          inp 460  3000  -    245  229  -    -    113  118  -
-``ftin_*``          out 460  3000  -    284  331  -    -    135  160  -
-``ftout_*``         inp 460  3000  -    271  282  -    -    126  128  -
-``ftout_*``         out 460  3000  -    314  309  -    -    150  152  -
-``tx_*``            out 430  3000  398  404  399  404  380  379  378  381
-``rx_*``            inp 520  3000  451  446  446  446  429  429  428  428
-``rst_n``           inp 300  3000  174  116  139  120  88   58   60   58
-``cfg_link_enable`` inp 450  3000  298  206  179  248  144  96   82   114
-``scan_in*``        inp 500  3000  311  488  493  315  143  472  473  147
-``scan_out*``       out 450  3000  199  351  337  208  95   154  163  100
+``hub_*``           inp 460  3000  318  246  244  307  145  106  104  137
+``hub_*``           out 460  3000  302  268  284  313  142  136  151  150
+``ftin_*``          inp 460  3000  -    224  226  -    -    114  108  -
+``ftin_*``          out 460  3000  -    229  324  -    -    111  161  -
+``ftout_*``         inp 460  3000  -    260  271  -    -    119  128  -
+``ftout_*``         out 460  3000  -    323  313  -    -    156  148  -
+``tx_*``            out 430  3000  385  403  405  398  375  382  381  383
+``rx_*``            inp 520  3000  460  475  473  479  431  439  440  438
+``rst_n``           inp 300  3000  198  116  157  150  86   47   64   59
+``cfg_link_enable`` inp 450  3000  386  258  209  306  169  113  89   130
+``scan_in*``        inp 500  3000  331  489  487  319  154  470  470  145
+``scan_out*``       out 450  3000  165  361  345  197  86   162  152  103
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 
 Every bundle holds in all four placements. The tightest are the inner
-copies' scan inputs (493 ps against 500) and the transmit outputs (404 ps
+copies' scan inputs (489 ps against 500) and the transmit outputs (405 ps
 against 430). A dash marks a bundle that
 no path uses in that copy: the outer copies' feedthrough is tied off.
 

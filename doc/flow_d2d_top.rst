@@ -274,10 +274,9 @@ clock net, the tree builder gives them a macro tree of their own, clocked well
 ahead of the registers, and every SRAM input then needs hold buffers. The
 write buffer SRAMs are fed from the input of their leaf buffer, so they are
 clocked with the registers around them. The map SRAM is fed one level higher.
-Its address comes from the AHB-Lite inputs, which arrive 500 ps after the
-clock and so leave it little setup slack, while its 50 ps hold requirement
-at FF is hard to pad on the same pins. The earlier edge shares the window out
-between the two.
+Its pins come from registers close by, which leave it most of a cycle of
+setup but not its 50 ps of hold at FF, and the earlier edge gives it that
+hold without delay cells.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the mean clock arrival at the port
@@ -306,9 +305,11 @@ ECO
 ``eco.tcl`` is the last routing stage. It extracts the routed and filled
 database and times it. It first moves the map SRAM's clock buffer: every size,
 fed where it is and one level up the tree, is tried, and the one with the
-best of setup and hold at the SRAM's pins stays. The window there is only
-about 15 ps wide and moves with every tree, and hold buffers on those pins
-cost the same setup. If setup, hold, slew or capacitance then misses
+best of setup and hold at the SRAM's pins stays. Until release 1.2 the
+window there was only about 15 ps wide, because the AHB-Lite inputs reached
+the SRAM through a few gates. Now that its pins come from registers, the
+step only adds hold margin there (``runs/d2d_top_map.rst``). If setup, hold,
+slew or capacitance then misses
 anywhere, it repairs them, places the new cells, routes the nets of every cell that was added, moved or resized
 again from new guides, fills and writes the database that finishing reads.
 When nothing misses it copies the routed database unchanged, because
@@ -364,25 +365,25 @@ What the runs showed
 
 The record of each run is in ``runs/d2d_top_place.rst``,
 ``runs/d2d_top_route.rst``, ``runs/d2d_top_drop.rst`` and
-``runs/d2d_top_flat.rst``. The release 1.1 run (``runs/release_1.1.rst``)
-gave these figures:
+``runs/d2d_top_flat.rst`` and ``runs/d2d_top_map.rst``. The release 1.2
+run (``runs/release_1.2.rst``) gave these figures:
 
 ========================================= ==========================================
 figure                                    value
 ========================================= ==========================================
 die                                       364.716 x 103.41 um, 37,715 um2
-hub cells from synthesis                  14,978 (13,956 in release 1.0, with full
+hub cells from synthesis                  14,909 (13,956 in release 1.0, with full
                                           adders)
-scan flops                                3,523, at the end of eight chains of 440
-                                          or 441
-cells placed at the top                   22,338
-worst setup and hold after the ECO        +12.2 ps and +9.5 ps (flow mode, SS and
+scan flops                                3,557, at the end of eight chains of 444
+                                          or 445
+cells placed at the top                   23,005
+worst setup and hold after the ECO        +21.2 ps and +11.6 ps (flow mode, SS and
                                           FF, extracted)
-worst setup and hold in sign-off          +14.1 ps at SS and +10.4 ps at FF
-global route overflow                     77 tracks, which detailed routing clears
+worst setup and hold in sign-off          +23.4 ps at SS and +11.5 ps at FF
+global route overflow                     90 tracks, which detailed routing clears
 detailed route violations                 0
-clock latency at SS                       453 ps to the hub's mean register; the
-                                          partitions' means 478.9 to 485.4 ps in
+clock latency at SS                       456 ps to the hub's mean register; the
+                                          partitions' means 467.2 to 486.6 ps in
                                           flat timing
 static drop                               1.79% on VDD, 1.74% on VSS
 ========================================= ==========================================
@@ -437,14 +438,6 @@ its scan check on the cut chain of ``tests/cases/d2d_top_scan_cut.def``
 Open items
 ----------
 
-* The map SRAM's address pins are fed from the AHB-Lite inputs through a few
-  gates, so the window between their setup (the inputs' 500 ps budget) and
-  their 50 ps hold at FF is about 20 ps wide. The ECO moves the SRAM's clock
-  into it. In the release 1.1 run its pins keep +14.3 ps of setup at SS and
-  +11.4 ps of hold at FF, with 167 delay cells in front of 35 of its 44
-  inputs, and flat timing's worst hold at FF, +9.4 ps, lies elsewhere. A register in front of the
-  address would widen the window at the cost of a wait state on map reads,
-  and the RTL stays frozen.
-* M2 and M3 carry 41 to 63% of a forward bus's wire length at the top
-  (release 1.0), most of it pin access at the hub's walls.
+* M2 and M3 carry 40 to 58% of a forward bus's wire length at the top
+  (release 1.2), most of it pin access at the hub's walls.
 * The outline is 3.5 times as long as deep with the partition at 74.3 um.

@@ -157,6 +157,15 @@ After reset, software:
 #. clears ``STATUS.no_link`` by writing 1 to it, in case a request arrived
    early.
 
+A map read takes two wait states and a map write one (``hreadyout`` low for
+two cycles or one); register accesses take none. A full map of 256 entries
+is written in about 512 cycles when every entry needs the same ``MAP_HIGH``.
+Each map access takes one cycle from the request path, in which no request
+moves from ingress to lookup. ``hresetn`` low in the first cycle of a map
+write's data phase cancels the write, while a write already in its last
+cycle completes. The interface specification, section "Registers", gives
+every edge.
+
 To change a map entry or clear a link enable, software first stops the
 fabric from sending writes to the regions concerned, then waits until
 ``STATUS.idle`` reads 1, makes the change and lets the traffic resume. A
@@ -226,8 +235,8 @@ hub's own flops to ``scan_out[k]``. ``scan_en`` high shifts, at 100 MHz.
 ====== ============================================ ===================
 chains path                                         length (flops)
 ====== ============================================ ===================
-0 to 3 ``u_link1``, ``u_link0``, hub                1,906 to 1,909
-4 to 7 ``u_link2``, ``u_link3``, hub                1,906 to 1,909
+0 to 3 ``u_link1``, ``u_link0``, hub                1,910 to 1,913
+4 to 7 ``u_link2``, ``u_link3``, hub                1,910 to 1,913
 ====== ============================================ ===================
 
 ASAP7's scan flop has only a QN output, so a chain may invert: the netlist
@@ -239,8 +248,8 @@ Timing at the ports
 
 The delivered SDC holds the specification's budgets, counted from the mean
 clock arrival at the block's registers. The clock reaches that mean
-444 ps, 313 ps and 238 ps after ``clk``'s pin at SS, TT and FF (the
-release 1.1 views, ``d2d_top_CORNER.clock``), which is the insertion delay
+445 ps, 310 ps and 233 ps after ``clk``'s pin at SS, TT and FF (the
+release 1.2 views, ``d2d_top_CORNER.clock``), which is the insertion delay
 that the chip's tree must allow for.
 
 =============================== ============= ================
@@ -272,15 +281,15 @@ fabric, AHB-Lite, resets,       ``BUFx2`` and larger    the hub's logic or its
 =============================== ======================= =======================
 
 Inside, the partitions' ports meet one set of budgets in all four
-placements. Flat timing of the release 1.1 run at SS needs, outside each
+placements. Flat timing of the release 1.2 run at SS needs, outside each
 partition, at most:
 
 =============== ======== ======== ======== ======== ========
 bundle          budget   u_link0  u_link1  u_link2  u_link3
 =============== ======== ======== ======== ======== ========
-``tx_*``        430 ps   397.6 ps 404.2 ps 398.7 ps 404.0 ps
-``rx_*``        520 ps   450.6 ps 445.5 ps 446.3 ps 445.8 ps
-``scan_in``     500 ps   310.8 ps 487.6 ps 492.7 ps 315.3 ps
+``tx_*``        430 ps   385.1 ps 402.8 ps 404.7 ps 398.4 ps
+``rx_*``        520 ps   460.0 ps 474.7 ps 472.8 ps 478.9 ps
+``scan_in``     500 ps   330.9 ps 488.7 ps 486.8 ps 318.7 ps
 =============== ======== ======== ======== ======== ========
 
 The other bundles and the FF figures are in *Link partition floorplan and
@@ -320,8 +329,3 @@ arrangement is assumed.
 
 The SRAMs have no built-in self-test and no scan bypass in this block, so
 they are tested only through the logic around them.
-
-The map SRAM's address comes from the AHB-Lite inputs through a few gates,
-so its window between setup and hold is about 20 ps wide. It meets in the
-release, and a change of the AHB-Lite input timing at the chip's level should
-be checked there first.

@@ -46,3 +46,7 @@ d2d_link_route_10,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,5fcc94b,first clean ru
 d2d_top_route_23,d2d_top,signoff,14.1,0.0,10.4,77,0,37715,5fcc94b,first clean run of release 1.1: FAIL on record only (synthesis cells and cell area moved by the full adder's bar); every own check passes
 d2d_link_route_11,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,731719a,release 1.1: SIGNOFF PASS
 d2d_top_route_24,d2d_top,signoff,14.1,0.0,10.4,77,0,37715,731719a,release 1.1: SIGNOFF PASS; flat timing (transmit 404.2 ps against 430) and every own check pass
+d2d_top_route_25,d2d_top,gds,23.4,0.0,11.5,90,0,37715,uncommitted,AHB-Lite slave registers every map SRAM pin: map SRAM +344.8 ps setup at SS and +39.0 ps hold at FF with no delay cell (167 before); worst setup now a fabric input
+d2d_top_route_26,d2d_top,gds,20.0,0.0,11.1,,0,37715,uncommitted,as route_25 with the map registers pulled beside the SRAM's west pins after global placement: worst setup ahb_haddr[3] to map_index_q[1] +20.0 ps and 23 delay cells on 8 map pins; taken back
+d2d_link_route_12,d2d_link,signoff,36.7,0.0,10.5,9,0,6901,6ebcc9e,release 1.2: SIGNOFF PASS; files identical to release 1.1
+d2d_top_route_27,d2d_top,signoff,23.4,0.0,11.5,90,0,37715,6ebcc9e,release 1.2: SIGNOFF PASS; every own check passes; flat setup +27.6 ps and hold +10.5 ps
