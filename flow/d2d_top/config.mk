@@ -64,7 +64,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 # The channel wires are kept from repair before global placement too,
 # because timing-driven placement keeps the buffers of its own repair at
-# 833 ps, and one of them landed on a channel wire.
+# 833 ps, and one of them landed on a channel wire. They are kept from the
+# floorplan on as well: with another partition layout's views, the
+# floorplan's timing repair put a buffer on one of them
+# (runs/d2d_top_route.rst, "the overflow trials").
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/channel_nets.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/channel_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export TIE_SEPARATION = 0
