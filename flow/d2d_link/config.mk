@@ -51,6 +51,8 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/pre_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

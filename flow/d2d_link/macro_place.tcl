@@ -25,8 +25,10 @@ if {[llength $queues] != 6 || [llength $replay] != 1} {
 # top, pins (the LEF's left edge) facing west to the packer. The east strip
 # holds the bus input registers and the channel the east column's pin logic.
 # Both are narrow because every um taken from them widens the gap beside the
-# replay SRAM, where the router is short of tracks.
-set strip 4.5
+# replay SRAM, where the router is short of tracks. An east strip of 2.5 um
+# left global routing the fewest tracks short in the trials; at 1.0 to
+# 1.5 um the strip itself overflowed (runs/d2d_link_route.rst).
+set strip 2.5
 set channel 5.0
 set queue_width 8.36
 set queue_height 28.0
