@@ -220,8 +220,8 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "post_cts: [llength $::transmit_nets] transmit nets left dont_touch"
 
-# timing repair
-repair_timing_helper
+# timing repair, with the layout tool's own options for it (TREE_REPAIR_ARGS)
+repair_timing_helper {*}$::env(TREE_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
