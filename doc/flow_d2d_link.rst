@@ -68,12 +68,12 @@ Macros
 =================== ======= ================= =========================================
 SRAM                master  orientation       place
 =================== ======= ================= =========================================
-data queue 0 to 2   64x64   R0, pins west     column A at x = 47.088 um, flush with the
+data queue 0 to 2   64x64   R0, pins west     column A at x = 49.248 um, flush with the
                                               core's top
-data queue 3,       64x64   R0, pins west     column B at x = 60.48 um, a 5 um channel
-header, read queue                            east of column A, 4.5 um from the core's
+data queue 3,       64x64   R0, pins west     column B at x = 62.64 um, a 5 um channel
+header, read queue                            east of column A, 2.5 um from the core's
                                               east edge
-replay              64x256  MY, pins east     north-west corner, 13.3 um west of column A
+replay              64x256  MY, pins east     north-west corner, 15.5 um west of column A
 =================== ======= ================= =========================================
 
 The fakeram pins lie on the left edge of the LEF on M4, so R0 faces them west
@@ -88,7 +88,16 @@ rose from 722 to 1,921 tracks (see the placement runs).
 The channel and the east strip are narrow on purpose. Every um taken from
 them widens the gap beside the replay SRAM, where its pins and the packer's
 traffic meet, and with 8 um each the router's probe left four times the
-overflow of the present 5 um and 4.5 um.
+overflow of 5 um and 4.5 um. Release 2.1 narrows the east strip to 2.5 um;
+at 1.0 to 1.5 um the strip itself overflowed (``runs/d2d_link_route.rst``,
+"the overflow trials").
+
+In the gap, a band at the replay SRAM's foot (x = 34.2 to 48.9 um,
+y = 43.6 to 47.5 um, ``foot_band.tcl``) has no rows and no M5 straps
+(release 2.1): the replay SRAM's 512 data wires cross the gcell row at its
+foot, and there every M3 and M5 track is theirs. The tap step cuts the rows
+(``tapcell.tcl``) and a step after the grid cuts the straps and their vias
+(``post_pdn.tcl``), keeping the vias of the rails on the band's edges.
 
 Putting the replay SRAM in the north-west corner keeps the packer right above
 the transmit register. With the replay SRAM at the south-west, its 47 um
@@ -143,12 +152,16 @@ the top to reach. The M6 pairs are centred on the core (offset 2.133 um), so
 that no row lies more than 3 um from one.
 
 Each SRAM has a macro grid of its own M5 straps, joined to its M4 supply pins
-below and to the core's M6 straps above. The queue SRAMs carry a pair every
-0.48 um, placed so that one pair straddles the macro's centre line (release
-2.0; 0.72 um from an offset of 0.3 um until release 1.2), and the replay SRAM
-a pair every 2.16 um. The core's straps stop at
-the SRAM edges, so one extra M5 pair stands in the rows along the replay
-SRAM's east edge, which were otherwise fed from 4.3 um away.
+below and to the core's M6 straps above. The queue SRAMs carry a pair that
+straddles the macro's centre line, pairs every 0.48 um in a band of five
+around it and every 0.96 um outside it (release 2.1; a pair every 0.48 um
+across the SRAM in release 2.0, every 0.72 um from an offset of 0.3 um until
+release 1.2), and the replay SRAM a pair every 4.32 um (2.16 um until release
+2.0). The core's straps stop at the SRAM edges, so one extra M5 pair stands in
+the rows along the replay SRAM's east edge, which were otherwise fed from
+4.3 um away; since release 2.1 it starts above the SRAM's foot
+(``pre_pdn.tcl``), and two more pairs stand beside the west queue column
+(x = 47.9 um) and in the channel (x = 58.4 um).
 
 The partition's share of the static drop is 0.4% (2.52 mV at 0.63 V). The
 sign-off estimate puts each SRAM's current at its centre, so the drop at a
@@ -183,7 +196,10 @@ and the partition's global-route overflow rose from 15 to 102 tracks. Wider
 straps with the kit's bar vias did better on drop (0.28% at the SRAMs, 14
 tracks), but their M4 pads are the pin's full height and break M4.W.3 where
 the SRAMs are empty cells, as in the top's GDS. The runs are in
-``runs/d2d_link_route.rst``.
+``runs/d2d_link_route.rst``. Release 2.1 thins the queue SRAM grid away from
+the centre line, widens the replay SRAM's pitch and adds the two core pairs
+beside and between the columns; in its trial the drop was 0.36% on VDD (at
+the replay SRAM) and 0.35% on VSS, and global routing ended 2 tracks short.
 
 Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um in each row and at both ends
 of every row piece, also in the narrow pieces beside the SRAMs, so no cell is

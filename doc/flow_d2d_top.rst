@@ -185,8 +185,14 @@ rules want the V6 and V8 cuts further apart than pdngen's default arrays, so
 the M6 to M7 and M8 to M9 connections use cut pitches of 0.078 and 0.114 um.
 The drop analysis puts a partition's current onto its M6 pins at the
 partition's middle, so the M7 straps stand every 1.8 um, which keeps that point
-within 0.9 um of a via to M7. The top routes only 3% of M7's tracks, so the
-straps cost no routing. M8 and M9 carry power alone and take the widest strap
+within 0.9 um of a via to M7. Over the hub, where no partition pin needs
+them, two of every three pairs are taken out after the grid is built
+(``pdn_hub.tcl``, release 2.1): there the pairs took 80% of M7, the only
+vertical layer left above the write buffer SRAMs, and global routing of the
+corridors beside those SRAMs ended 113 tracks short in release 2.0. The
+hub's worst drop lies 3 mV under the partitions' (8.75 mV against 12.1 mV in
+release 2.0), and in the trial the top's worst stayed at the partitions
+(``runs/d2d_top_route.rst``, "the overflow trials"). M8 and M9 carry power alone and take the widest strap
 that M8 allows, 2.0 um, two thirds of each layer. The record of the change is
 ``runs/d2d_top_drop.rst``.
 The platform gives M8 and M9 no resistance, and the drop analysis at the end
@@ -283,7 +289,11 @@ hold without delay cells.
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the mean clock arrival at the port
 registers, and timing is repaired at SS for setup and at FF for hold with
-5 ps and 10 ps of margin.
+5 ps and 10 ps of margin. From release 2.1 this repair and global routing's
+keep to the hold ends under the margin, as the ECO's already did; the layout
+tool otherwise pads ends that meet it against coupling, which sign-off does
+not count, and at global routing that put about 690 hold buffers into the
+corridors beside the write buffer SRAMs (``tools/top_flow.mk``).
 
 Routing
 -------
@@ -292,8 +302,14 @@ Global routing runs on M2 to M7, and M8 and M9 carry only the grid. The
 partitions block M1 to M6, so only M7 crosses them, and the top routes its
 clock, reset, scan and enable wires to the outer partitions along the north
 channel. The tightest spot is at the hub's walls, where 676 bus wires of an
-inner partition meet its edge, and global routing leaves under ten tracks of
-overflow there. Detailed routing closes with no violations.
+inner partition meet its edge, and the corridors between the walls and the
+write buffer SRAMs. Release 2.0's global routing ended 113 tracks short
+there, which detailed routing cleared. With the hub's thinner M7 and the
+repairs kept to the ends under the hold margin, a trial on release 2.0's
+partition ended global routing with no overflow, and release 2.1, on its own
+partition, with 20 tracks, seven of them on M6 where the write buffer SRAMs'
+read data crosses the first SRAM (``runs/d2d_top_route.rst``). Detailed
+routing closes with no violations.
 
 The layout tool's repair buffers nets into and over hardened blocks against
 crosstalk by default, which sign-off does not ask for. On this top it added

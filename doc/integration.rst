@@ -258,8 +258,8 @@ Timing at the ports
 
 The delivered SDC holds the specification's budgets, counted from the mean
 clock arrival at the block's registers. The clock reaches that mean
-438 ps, 312 ps and 239 ps after ``clk``'s pin at SS, TT and FF (the
-release 2.0 views, ``d2d_top_CORNER.clock``), which is the insertion delay
+434 ps, 305 ps and 230 ps after ``clk``'s pin at SS, TT and FF (the
+release 2.1 views, ``d2d_top_CORNER.clock``), which is the insertion delay
 that the chip's tree must allow for. The block is closed at 833 ps (the
 1.2 GHz grade) and serves the 1.1 GHz grade at 909 ps as the same GDS and
 views; the budgets below are the same in both grades.
@@ -293,18 +293,18 @@ fabric, AHB-Lite, resets,       ``BUFx2`` and larger    the hub's logic or its
 =============================== ======================= =======================
 
 Inside, the partitions' ports meet one set of budgets in all four
-placements. Flat timing of the release 2.0 run at SS and 833 ps needs,
+placements. Flat timing of the release 2.1 run at SS and 833 ps needs,
 outside each partition, at most:
 
 =============== ======== ======== ======== ======== ========
 bundle          budget   u_link0  u_link1  u_link2  u_link3
 =============== ======== ======== ======== ======== ========
-``tx_*``        430 ps   407.8 ps 399.5 ps 397.2 ps 406.6 ps
-``rx_*``        490 ps   444.0 ps 452.2 ps 454.4 ps 444.9 ps
-``scan_in``     500 ps   344.1 ps 496.5 ps 498.6 ps 337.3 ps
+``tx_*``        430 ps   411.0 ps 404.6 ps 400.0 ps 404.2 ps
+``rx_*``        490 ps   440.0 ps 439.5 ps 443.7 ps 439.6 ps
+``scan_in``     500 ps   251.9 ps 482.9 ps 487.2 ps 268.5 ps
 =============== ======== ======== ======== ======== ========
 
-The inner copies' scan inputs come within 1.5 ps of their budget. The
+The inner copies' scan inputs come within 12.8 ps of their budget. The
 receive budget is 490 ps in the 1.2 GHz grade and 520 ps in the 1.1 GHz
 grade; the partition meets the tighter one, so the same layout holds both.
 

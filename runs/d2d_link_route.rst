@@ -287,3 +287,145 @@ grid. Its margin of 0.004 points depends on placement, as the rows with the
 channel and root buffers show, and is listed as a weakness. Two more core M5
 pairs beside the columns did not remove it: placement moved the root clock
 buffer onto the new strap's rows, where it dropped 0.421% on VDD.
+
+Global-route overflow at 833 ps: the overflow trials
+----------------------------------------------------
+
+The release 2.0 layout leaves global routing with 102 tracks of overflow in
+its first route and 88 at the end of the stage, after its own repairs. The
+trials below (A1 to A47) are scratch builds of commit ``527ddc9`` with one
+change or a few at a time, from the release run's synthesized netlist through
+the floorplan, placement, clock tree and global routing, at four threads.
+Each took about four minutes; every build repeats exactly at the same thread
+count, and the release layout came out at 102 and 88 again. "First" is the
+first route of the stage, "end" the overflow left after the stage's repairs,
+"again" a complete second global route of the repaired netlist (a trial
+hook, not in the flow), all in tracks; numbers without a row were not
+run. Drop, setup and hold are from
+sign-off's ir and slack checks on the trial's finished layout, where one was
+built.
+
+Where the overflow lies. In the release layout 69 of the 102 tracks sit in
+the gcell row at y = 45 um between x = 33.6 and 47 um, at the foot of the
+replay SRAM (``foot``), 25 in the east strip beside the hub pins (``east``)
+and 8 in the channel between the queue SRAM columns. The nets named on the
+foot's edges are replay SRAM data (98 of 208), unnamed buffers and gates
+(49), transmit (31) and packer (20) nets: the replay SRAM's 512 data pins
+stand on its east edge between y = 45.5 and 92.3 um and their logic lies
+south of it. ``ftin_*`` wires cross the same row: they enter the east edge
+between y = 44.4 and 72 um and their station registers stand at the west
+edge between y = 10 and 45 um, beside the ``ftout_*`` pins. The release
+grid's queue SRAM straps cover 65% of M5 over the columns, so little of this
+traffic can cross over the SRAMs.
+
+=== ================================================================== ======== ====== ==========================
+run change (each row on the release layout unless it names a run)      first    end    sign-off on the layout
+=== ================================================================== ======== ====== ==========================
+--  release 2.0 layout                                                 102      88     drop 0.33/0.396%
+A1  queue SRAM columns 1 um further east (east strip 3.5 um)           72       65
+A2  ``ftin_*`` band at the top of the east edge (y 64 to 92 um)        105      102
+A3  placement density 0.60 (the placer raised it to its uniform        102      88
+    minimum of 0.71, so nothing changed)
+A4  east strip 2.5 um                                                  55       48
+A5  east strip 3.5 um, channel 4.5 um                                  79       84
+A6  ``hub_*`` band top at 30 um, ``ftin_*`` band right above it        failed   --     global routing stopped
+A7  A6 with east strip 3.5 um                                          failed   --     global routing stopped
+A8  nine pins every 0.576 um, both bands below 46 um, strip 3.5 um     failed   --     global routing stopped
+A9  east strip 1.5 um                                                  43       43
+A10 east strip 2.0 um                                                  60       56
+A11 east strip 2.5 um, ``ftin_*`` band 5.6 um lower (38.6 to 66.4 um)  57       20
+A12 A11 with east strip 1.5 um                                         62       29
+A13 A12 with the ``hub_*`` band top at 35 um                           79       28
+A14 A11 with east strip 1.0 um                                         failed   --     global routing stopped
+A15 A11, replay SRAM straps every 4.32 um                              26       22
+A16 A11, replay SRAM straps every 3.24 um                              39       24
+A17 A11, core M5 pairs from an offset of 1.5 um, extra pair dropped    47       25
+A18 A15, extra M5 pair beside the replay SRAM only above y = 48 um     29       11     setup +30.9, hold +12.4 ps,
+                                                                                       drop 0.36/0.388% (pass)
+A19 A15, extra pair only above y = 52 um                               24       17
+A20 A18, queue SRAM pairs every 0.54 um                                77       50
+A22 A18, replay SRAM straps every 6.48 um                              25       19
+A23 A22, no rows and no M5 straps in a band at the replay SRAM's foot  45       11
+    (y 44.3 to 46.7 um, x 34.2 to 48.9 um)
+A24 A23 with the band from 43.6 to 47.5 um                             40       5      drop 0.486% at the replay
+                                                                                       SRAM (fail)
+A25 A24, east strip 3.0 um                                             89       25
+A26 A24, band up to 48.1 um                                            62       13
+A27 A24 with the replay SRAM straps every 4.32 um                      50       16
+A28 A24, 200 congestion passes instead of 50                           40       5
+A29 A27, queue SRAM pairs every 0.48 um only in a 2.2 um band at the   6        36     drop 0.61% at a clock leaf
+    centre line and every 0.96 um elsewhere                                            buffer at x = 48.2 um (fail)
+A31 A18 with the queue SRAM grid of A29                                10       25
+A32 A29, routed again after the repairs                                6        36     again 36
+A33 A32, hold margin 4 ps in this stage's repair                       6        41     again 34
+A34 A32, this stage's repair pads no hold end that meets the margin    6        47     again 39
+    (hold buffers 580 to 90)
+A35 A34, a core M5 pair at x = 47.9 um beside the west queue column    2        2      again 1; setup +35.6,
+                                                                                       hold +7.7 ps, drop VSS
+                                                                                       0.403% at a queue SRAM
+                                                                                       clock buffer (fail)
+A36 A35, east strip 2.0 um                                             1        9      again 4
+A37 A35, east strip 3.0 um                                             8        10     again 7
+A38 A35, the east strip's pair at its east side, the pair under the    2        2      again 2
+    column's edge removed
+A39 A35, a second core pair in the channel at x = 61.9 um              3        70
+A40 A35, a second core pair in the channel at x = 58.4 um              1        9
+A41 A35 with the ``ftin_*`` band where release 2.0 has it              4        4
+A42 A41 with the channel pair of A40                                   2        2      again 2
+A43 A42 without the trial hooks (padding as released, no second        2        2      setup +4.7, hold +9.7 ps,
+    route): the layout of release 2.1                                                  drop 0.36/0.35% (pass)
+A44 A43, band from 43.0 to 48.1 um                                     3        2
+A45 A43, extra pair only above y = 52 um                               5        5
+A46 A44 and A45                                                        3        5
+A47 A43, no hold padding in the tree stage's and this stage's repair   3        2
+=== ================================================================== ======== ====== ==========================
+
+What they show:
+
+* The foot is a cut that the wires must cross. Moving the queue SRAM
+  columns east widens it (A1, A4, A9), but below 2.5 um the east strip
+  overflows instead (A6 to A8, A14), and trials that differ by 0.5 um of
+  strip or by a strap moved elsewhere spread by 10 to 40 tracks, so single
+  trials prove little. Only changes that took 20 tracks or more stand above
+  that spread: the wider foot, the lower ``ftin_*`` band (A11: 20 at the
+  end), the sparser replay SRAM straps (A15) and the band at the foot
+  without rows or straps (A23, A24).
+* With the band, the foot's gcells reach their full capacity of 24 tracks
+  and are still one track over in most trials (A27): the traffic itself is
+  what fills them, not the straps.
+* The queue SRAM grid is the larger lever: with pairs every 0.48 um only
+  around the centre line the first route fell to 6 (A29) and, with a core
+  pair beside the west column (A35), to 2 at the first route and at the end.
+* Every layout of this kind moves the drop. Replay SRAM straps every 6.48 um
+  read 0.486% at that SRAM (A24) and every 4.32 um 0.36% (A18); with the
+  columns further east a clock leaf buffer in the widened strip read 0.61%
+  (A29) until the pair beside the column came (A35), and A35 still misses the
+  partition's 0.4% share on VSS by 0.003 points, at a queue SRAM clock
+  buffer in the channel between the columns.
+* The repairs at the end of the stage add overflow of their own: in A29 to
+  A34 the first route had 6 tracks and the end of the stage 36 to 47. The
+  repair's hold padding of ends that already meet the margin (580 buffers
+  for 91 ends in A29) is not the cause: without it (A34) 90 buffers were
+  added and the end still had 47. The setup repair there resized about
+  1,100 cells, most on paths that met, and the new overflow lay in the east
+  strip and over the east column at the heights of the ``ftin_*`` pins.
+
+* A41 shows that the ``ftin_*`` band need not move: with the rest of A35
+  the first route ended 4 tracks short, so the pins, the top's walls and its
+  bus plan stay as in release 2.0. A second pair in the channel took the
+  queue SRAMs' clock buffer there off its 0.403% (A42, A43).
+
+Release 2.1 takes A43 (``runs/release_2.1.rst``): the east strip at 2.5 um,
+the band at the replay SRAM's foot without rows and M5 straps
+(``foot_band.tcl``, ``tapcell.tcl``, ``post_pdn.tcl``), the extra pair
+beside the replay SRAM only above y = 48 um (``pre_pdn.tcl``), replay SRAM
+straps every 4.32 um, the queue SRAM grid of A29, and core pairs at
+x = 47.9 and 58.4 um. Its trial ended global routing 2 tracks short, at the
+first route and after the repairs, one track over on each of two gcell
+edges, against 102 and 88 in release 2.0; detailed routing cleared them. The
+drop is 0.36% on VDD and 0.35% on VSS (0.33% and 0.396% in release 2.0),
+hold rose to +9.7 ps, and setup fell to +4.7 ps, on a receive input. The last two tracks
+are open: A44 to A47, each with a reason of its own (a taller band, the
+extra pair starting higher, no hold padding), ended 2 to 5 tracks short,
+which is the spread of these trials, and the band's gcells at the foot run at
+their full 24 tracks in all of them.

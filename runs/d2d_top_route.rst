@@ -479,3 +479,128 @@ make did not redo it when the view changed (fixed after the release). That
 figure is not a result of this design. The overflow stays open, with the read
 data crossing of the write buffer row, the M7 straps over the hub and the
 hold buffer chains in the corridors as the causes to answer.
+
+Global-route overflow at 833 ps: the overflow trials
+----------------------------------------------------
+
+Trials B1 to B20 are scratch builds of commit ``527ddc9`` from the release
+run's top netlist (or a new one, where the partition's views changed) through
+the floorplan, placement, clock tree and global routing, at four threads:
+about four minutes each, every build repeating exactly. The release top came
+out at 113 tracks in the first route and 103 at the end of the stage again.
+"First", "end" and "again" are as in the partition's trials
+(``runs/d2d_link_route.rst``): the first route, the end of the stage after its
+repairs, and a complete second global route of the repaired netlist (a trial
+hook, not in the flow).
+
+What fills the corridors. In the release top, 1,619 net crossings are named
+on the overflowed edges: 835 of them are nets of the inner buses' launch
+registers, 381 of the write buffer SRAMs' pins, 178 of hold buffers, 118 of
+the partitions' pins. The top has 2,458 hold buffers, 1,508 of them in 783
+chains into hub registers and 257 into the write buffer SRAMs' pins (198
+of them into their write data).
+Two chains read at sign-off (FF, with the release run's extraction):
+
+.. code-block:: text
+
+   fab_wd[248] -> in_beat[248]: capture clock 264.8 ps (a gated branch), the
+     input's reference 227.4 ps; three hold buffers, slack +39.0 ps
+   in_beat[236] -> g_sram[3] wdata_in[44]: SRAM clock 276.6 ps, launch 232.3 ps,
+     50 ps of SRAM hold; two hold buffers, slack +35.6 ps
+
+Both end far above the repair's margin of 10 ps: the clock tree stage's repair
+added them at once against -49.5 ps of worst hold and left these ends at
++28.7 ps already. The registers behind the clock gates stand 31 to 37 ps
+(``skid_slot``, ``in_beat``) behind the register that the port budgets count
+from, and the SRAMs' clock
+buffers, fed one level above the leaves, 45 ps behind the write data's launch.
+
+====  ==================================================== ========= ======= ======= ================================
+run   change                                               partition first   end     sign-off on the layout
+====  ==================================================== ========= ======= ======= ================================
+--    release 2.0 top                                      2.0       113     103     setup +12.7, hold +10.6 ps
+B1    write buffer SRAMs' clock buffers fed two levels     2.0       82      81
+      above the leaf instead of one
+B2    every clock gate fed one level up the tree           2.0       9       18
+B3    B1 and B2                                            2.0       3       8       setup -9.2 ps, ``ahb_hready``
+                                                                                     into the slave through two
+                                                                                     hold buffers; hold +4.3 ps
+B4    release top, channel wires kept from the             A18       37      52
+      floorplan's repair (see below)
+B5    B3 and B4                                            A18       6       8
+B6    B1 and B4                                            A18       87      75
+B7    B5, routed again                                     A18       6       8       again 4; setup +2.4 ps, hold
+                                                                                     -2.3 ps (``ahb_haddr[2]`` into
+                                                                                     ``ahb_hrdata[5]``, FF)
+B8    B1, B4, only the launch registers' gates moved       A18       84      80
+B9    B4, only the launch registers' gates moved           A18       96      95
+B10   B1, B4, only the write side's gates moved            A18       70      63      again 116
+B11   B1, B4, only the queue, lookup and dispatch gates    A18       79      72      again 99
+B13   B4, routed again                                     A35       137     120     again 131
+B14   B7's changes                                         A35       100     90      again 100
+B15   B4 on the release partition, M7 over the hub: two    2.0       3       3       setup +7.7, hold +10.0 ps,
+      of every three pairs out (one every 5.4 um)                                    drop 1.92/1.89% (pass)
+B16   B15, no hold padding in the tree stage's and global  2.0       0       0       setup +11.0, hold +8.6 ps
+      routing's repairs (ends that meet the margin)                                  (pass)
+B17   B4 on the release partition, every other M7 pair out 2.0       29      24
+      of the hub
+B18   B16's flow on A43 (release 2.1's candidate run)      A43       23      20      setup +20.4, hold +7.2 ps
+                                                                                     (pass)
+B19   B18, one M7 pair in four over the hub                A43       20      14
+B20   B18, middle write buffer SRAMs flipped (S, FS)       A43       --      --      global routing stopped: 416
+                                                                                     SRAM pins off their tracks
+====  ==================================================== ========= ======= ======= ================================
+
+The partition column names the layout whose views the top read: release 2.0,
+or the partition trials A18 and A35 of ``runs/d2d_link_route.rst``, which
+move the ``ftin_*`` pins 5.6 um lower. B12 was not run.
+
+What they show: moving every clock gate one level up the tree took the first
+route from 113 to 9 and 3 on the release partition, and to 6 on A18, but
+the same changes on A35 read 100, and no subset of the gates explains it
+(B8 to B11). The count follows the clock tree and the repairs that come
+with it more than any one group of wires, and it spreads by up to a hundred
+tracks between layouts that differ in the partition alone. The gate moves
+also cost the AHB-Lite paths, which are the top's tightest: B3 missed setup
+by 9.2 ps and B7 missed hold by 2.3 ps at sign-off, both on the slave's
+inputs. None of the gate moves is taken.
+
+The M7 straps are the cause that answers. Every pair of 0.544 um straps
+1.8 um apart took 80% of M7 over the hub, where M7 is the only vertical layer
+above the write buffer SRAMs' own M5 straps, and the top routed under 3% of
+what M7 had left. The pairs serve the partitions' M6 pins; over the hub they
+only join the hub's M6 straps to M8, and the hub's worst drop in release 2.0
+was 8.75 mV (1.39%, at a write buffer SRAM), against 12.1 mV at the
+partitions. With one pair in three left over the hub (``pdn_hub.tcl``)
+the first route ended 3 tracks short (B15), and the top's worst drop stayed
+at the partitions (1.92% and 1.89%). Every other pair out (B17) left 29. The
+last three tracks sat on M6 at the west edge of the first write buffer SRAM,
+among its write data pins, where the hold buffers of the write data stand:
+global routing's repair had added about 690 hold buffers, most on ends that
+already met the 10 ps margin (the layout tool pads such ends against
+coupling, as its ECO is already told not to). With the tree stage's and
+global routing's repairs kept to the ends under the margin, as the ECO's is,
+global routing's repair added 46 and the stage ended with no overflow
+(B16); sign-off's hold at FF was +8.6 ps and setup +11.0 ps.
+
+Release 2.1 takes B16's flow with the partition of A43
+(``runs/release_2.1.rst``). A43 keeps the pins of release 2.0, but its
+timing views differ, so the top's netlist and its repairs differ too, and on
+it the same flow ended global routing 20 tracks short (B18, the candidate run
+before the release). Seven of the twenty are one track over on M6 at the
+west edge of the first write buffer SRAM, where M6 is the only layer that
+crosses the SRAM row: the nets there are the SRAMs' read data and the
+repair's buffers on it, each bit of which goes to the launch registers of
+both ``u_link1`` buses at the west wall. The rest lie in the corridors at
+the SRAMs' tops. A fourth pair out of M7 (B19) left 14, and flipping the
+middle SRAMs to face north (B20) put their pins off the tracks. The top's
+overflow therefore stays open at 20 tracks in release 2.1, against 113 in
+release 2.0; the read data's crossing of the SRAM row is the cause left to
+answer.
+
+A flow fault found on the way. With A18's views the floorplan's timing
+repair put a buffer on the channel wire from ``u_link1/ftout_wd_beat[162]``
+to ``u_link0/hub_wd_beat[162]``, and the check before global placement
+(``channel_nets.tcl``) then stopped the build. The release run's repair had
+touched no channel wire. The channel wires are now kept from repair from
+the floorplan on as well as before global placement (``PRE_FLOORPLAN_TCL``).

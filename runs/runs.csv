@@ -72,3 +72,14 @@ grade12_link_3,d2d_link,signoff,15.4,0.0,2.3,102,0,6901,0e8e405,candidate sign-o
 grade12_top_3,d2d_top,signoff,12.2,0.0,9.4,7,0,37715,0e8e405,candidate sign-off with --record: SIGNOFF PASS; its top netlist was synthesized on an earlier partition view (stale make rule) so its figures are not this design's
 release20_link,d2d_link,signoff,15.4,0.0,2.3,102,0,6901,84c84d9,release 2.0 at 833 ps: SIGNOFF PASS; drop VDD 0.33% VSS 0.40%; 909 ps timing run passes
 release20_top,d2d_top,signoff,12.7,0.0,10.6,113,0,37715,84c84d9,release 2.0 at 833 ps: SIGNOFF PASS; every own check passes; flat +14.5 ps setup and +7.2 ps hold; 909 ps timing run passes
+overflow_trial_A18,d2d_link,signoff,30.9,0.0,12.4,29,,6901,527ddc9,overflow trial (runs/d2d_link_route.rst): east strip 2.5 um; ftin band lower; replay straps 4.32 um; extra pair above the foot; end of global routing 11; drop 0.36/0.388%
+overflow_trial_A24,d2d_link,signoff,25.9,0.0,8.2,40,,6901,527ddc9,overflow trial: A18 with replay straps 6.48 um and a band without rows or straps at the replay SRAM's foot; end 5; drop 0.486% at the replay SRAM (fail)
+overflow_trial_A29,d2d_link,signoff,21.1,0.0,8.0,6,,6901,527ddc9,overflow trial: A24 with replay straps 4.32 um and queue SRAM pairs every 0.48 um only around the centre line; end 36; drop 0.61% at a clock leaf buffer (fail)
+overflow_trial_A35,d2d_link,signoff,35.6,0.0,7.7,2,,6901,527ddc9,overflow trial: A29 with a core pair beside the west queue column and trial hooks; end 2; drop VSS 0.403% (fail)
+overflow_trial_A43,d2d_link,signoff,4.7,0.0,9.7,2,,6901,527ddc9,overflow trial: the layout taken for release 2.1 (ftin band as released; second channel pair); end 2; drop 0.36/0.35%
+overflow_trial_B3,d2d_top,signoff,-9.2,-53.6,4.3,3,,37715,527ddc9,overflow trial (runs/d2d_top_route.rst): clock gates one level up and write buffer SRAM clocks two levels up; end 8; setup miss on ahb_hready
+overflow_trial_B7,d2d_top,signoff,2.4,0.0,-2.3,6,,37715,527ddc9,overflow trial: B3's changes on partition trial A18 and a second route; end 8; hold miss on ahb_haddr[2]
+overflow_trial_B15,d2d_top,signoff,7.7,0.0,10.0,3,,37715,527ddc9,overflow trial: one M7 pair in three over the hub; end 3; drop 1.92/1.89%
+overflow_trial_B16,d2d_top,signoff,11.0,0.0,8.6,0,,37715,527ddc9,overflow trial: B15 without hold padding in the tree and global-route repairs; end 0
+release21_link,d2d_link,signoff,4.7,0.0,9.7,2,0,6901,97ebcf5,release 2.1 at 833 ps: SIGNOFF PASS; global routing 2 tracks short at the first route and at the end of the stage; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
+release21_top,d2d_top,signoff,20.4,0.0,7.2,23,0,37715,97ebcf5,release 2.1 at 833 ps: SIGNOFF PASS; every own check passes; global routing 23 tracks short at the first route and 20 at the end of the stage; flat +21.5 ps setup and +7.2 ps hold; 909 ps timing run passes
