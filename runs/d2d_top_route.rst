@@ -483,7 +483,7 @@ hold buffer chains in the corridors as the causes to answer.
 Global-route overflow at 833 ps: the overflow trials
 ----------------------------------------------------
 
-Trials B1 to B20 are scratch builds of commit ``527ddc9`` from the release
+Trials B1 to B22 are scratch builds of commit ``527ddc9`` from the release
 run's top netlist (or a new one, where the partition's views changed) through
 the floorplan, placement, clock tree and global routing, at four threads:
 about four minutes each, every build repeating exactly. The release top came
@@ -549,11 +549,15 @@ B18   B16's flow on A43 (release 2.1's candidate run)      A43       23      20 
 B19   B18, one M7 pair in four over the hub                A43       20      14
 B20   B18, middle write buffer SRAMs flipped (S, FS)       A43       --      --      global routing stopped: 416
                                                                                      SRAM pins off their tracks
+B21   release 2.1's top, 6 um between the SRAM pairs       2.1       12      9
+      instead of 8 um
+B22   release 2.1's top, 4 um between the SRAM pairs       2.1       15      13
 ====  ==================================================== ========= ======= ======= ================================
 
-The partition column names the layout whose views the top read: release 2.0,
-or the partition trials A18 and A35 of ``runs/d2d_link_route.rst``, which
-move the ``ftin_*`` pins 5.6 um lower. B12 was not run.
+The partition column names the layout whose views the top read: release 2.0
+or 2.1, or the partition trials A18 and A35 of ``runs/d2d_link_route.rst``,
+which move the ``ftin_*`` pins 5.6 um lower (A43, release 2.1's partition,
+keeps them). B12 was not run.
 
 What they show: moving every clock gate one level up the tree took the first
 route from 113 to 9 and 3 on the release partition, and to 6 on A18, but
@@ -597,6 +601,13 @@ middle SRAMs to face north (B20) put their pins off the tracks. The top's
 overflow therefore stays open at 20 tracks in release 2.1, against 113 in
 release 2.0; the read data's crossing of the SRAM row is the cause left to
 answer.
+
+B21 and B22 were built after the release run, on its partition and its top
+netlist (commit ``cca8b1b``), and are not in release 2.1. A narrower channel
+between the two SRAM pairs widens both corridors by 1 or 2 um: with 6 um it
+ended global routing 9 tracks short, with 4 um 13, and the overflow moved
+to M6 at the pins that face that channel. Neither was carried to the end of
+the flow, so their timing and drop are not known.
 
 A flow fault found on the way. With A18's views the floorplan's timing
 repair put a buffer on the channel wire from ``u_link1/ftout_wd_beat[162]``
