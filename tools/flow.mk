@@ -172,8 +172,12 @@ endef
 # The layout tool's tree builder spends skew on timing unless it is bounded,
 # and sign-off holds the port registers to 30 ps of the mean clock arrival.
 # These flags replace the flow's own tree settings, so the buffers are named
-# again.
-d2d_link_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+# again. The tree's nets get no non-default rule: by default the upper half
+# of the levels got double spacing, and the trunks of the queue SRAMs' gated
+# clocks cross the band at the replay SRAM's foot, whose gcells global
+# routing fills to their last track (runs/d2d_link_route.rst, trials A48 and
+# A49).
+d2d_link_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 20 -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 $(eval $(call level_flow,d2d_link))
