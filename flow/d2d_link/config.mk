@@ -78,7 +78,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# Global routing weighs no net by its slack: with the weights, the band at
+# the replay SRAM's foot kept a track over its capacity that the router did
+# not move out of it (runs/d2d_link_route.rst, trials A57 and A58). The
+# repairs after global routing and the ECO still time every path.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose \
+  -critical_nets_percentage 0
 
 # finishing; the SRAM views have no layout, fakeregfile included
 export GDS_ALLOW_EMPTY = fake.*
