@@ -429,3 +429,83 @@ are open: A44 to A47, each with a reason of its own (a taller band, the
 extra pair starting higher, no hold padding), ended 2 to 5 tracks short,
 which is the spread of these trials, and the band's gcells at the foot run at
 their full 24 tracks in all of them.
+
+The last two tracks: trials A48 to A59
+--------------------------------------
+
+Trials A48 to A59 are scratch builds of commit ``2a82003`` (release 2.1's
+flow, trial A43) from release 2.1's synthesized netlist, through the
+floorplan, placement, clock tree and global routing at four threads, as
+above. Where a trial names a seed, global placement was given that seed
+(``-random_seed``, a trial setting, not in the flow); the others use the
+flow's. Sign-off figures are from sign-off's slack, routing, power and ir
+checks on the trial's finished layout, where one was built.
+
+What crosses the foot. In A43's layout the two gcell edges one track over
+lay in the band at the replay SRAM's foot and at the south end of the east
+strip. Among the nets named on the foot's edge were the root nets of two
+of the queue SRAMs' gated clocks (``clknet_0__03583_``,
+``clknet_0__03587_``): their root buffers stand at x = 46.5 and 47.7 um,
+y = 30.2 and 32.9 um, and their leaf buffers line the west queue column
+from y = 4.6 to 68 um, so both trunks run north through the band. The tree
+builder gives the upper half of its levels a non-default rule with double
+spacing (30 nets here), so each trunk takes the room of two wires in gcells
+that global routing fills to their last track. The other nets there are the
+data queue's head registers (``head0``, ``head1``, placed at y = 69 to 75 um
+beside the queue SRAMs' read pins) and their select and merge logic at y = 27
+to 41 um, replay SRAM data and transmit logic, as before. At the east strip
+the nets are ``hub_wd_beat`` inputs whose registers the placer put below the
+lowest pins of the ``hub_*`` band (y = 7 to 10 um), since the 2.2 um strip
+holds one register a row.
+
+=== ================================================================== ======== ====== ==========================
+run change (each row on A43, release 2.1's layout, unless it names one) first    end    sign-off on the layout
+=== ================================================================== ======== ====== ==========================
+--  A43, release 2.1's layout                                          2        2      setup +4.7, hold +9.7 ps,
+                                                                                       drop 0.36/0.35% (pass)
+A48 tree's non-default rule on its root nets only                      3        3
+A49 no non-default rule on the tree                                    1        1      setup +7.0, hold +9.6 ps,
+                                                                                       drop 0.36/0.35% (pass)
+A50 ``hub_*`` band one pin row (0.576 um) higher                       5        5
+A51 A49, placement's routability target 0.9 instead of 1.0            5        6
+A52 A49, routability target 0.8                                        8        8
+A53 A49, band from 43.0 to 48.1 um                                     3        3
+A54 A49, ``hub_*`` band one pin row higher                             3        3
+A55 A43 with placement seeds 2 and 3                                   1, 2     1, 2
+A56 A49 with placement seed 2                                          1        1
+A57 A43, global routing without slack weights                          2        2
+A58 A49, global routing without slack weights                          0        0      setup +12.6, hold +9.0 ps,
+                                                                                       drop 0.36/0.35% (pass)
+A59 A58 with placement seed 2                                          5        5
+=== ================================================================== ======== ====== ==========================
+
+"Without slack weights" is ``-critical_nets_percentage 0``: global routing
+then routes every net by congestion alone. With the weights, nets with
+little slack keep their direct routes, and the foot's last track over its
+capacity stayed where it was in the rounds that remove overflow.
+
+What they show:
+
+* The counts spread by 1 to 5 tracks between layouts that differ in a seed
+  alone (A55, A56, A59), which is as large as any change's effect here. No
+  single trial proves a cause at this level; the foot's band runs at its full
+  24 tracks a gcell in all of them.
+* The tree's rule is the one change with a mechanism seen in the routes:
+  the two trunks crossing the foot took four tracks where two suffice. Without
+  it the count was 1 in both draws (A49, A56) against 2, 2 and 1 for A43's
+  flow (A43, A55), and sign-off's setup and hold were unchanged within
+  2.6 ps.
+* A lower routability target spread the cells further and routed worse
+  (A51, A52); moving the ``hub_*`` band (A50, A54) or a taller band (A53)
+  gave 3 to 5.
+* A58, the tree without its rule and global routing without slack weights,
+  ended global routing with no overflow at the first route and after the
+  stage's repairs, and its sign-off setup rose to +12.6 ps (the repairs after
+  global routing and the ECO time every path, as before). The same flow with
+  another placement seed (A59) ended 5 tracks short, so the zero has no
+  margin: it holds for this netlist and flow, which repeat exactly, and a
+  change to the netlist may bring a few tracks back.
+
+Release 2.2 takes A58 (``runs/release_2.2.rst``): the partition's layout of
+release 2.1 with the clock tree's non-default rule off and global routing
+without slack weights.
