@@ -615,3 +615,104 @@ to ``u_link0/hub_wd_beat[162]``, and the check before global placement
 (``channel_nets.tcl``) then stopped the build. The release run's repair had
 touched no channel wire. The channel wires are now kept from repair from
 the floorplan on as well as before global placement (``PRE_FLOORPLAN_TCL``).
+
+After release 2.1: trials B23 to B51
+------------------------------------
+
+Trials B23 to B51 are scratch builds of commit ``2a82003`` (release 2.1's
+top flow), from the floorplan through global routing at four threads as
+above, on the views of three partition layouts: release 2.1's (A43 in
+``runs/d2d_link_route.rst``), A49 (its clock tree without a non-default
+rule) and A58 (A49 with global routing without slack weights, release 2.2's
+partition). On a partition other than release 2.1's the top was synthesized
+anew on that partition's views. Where a trial names a seed, the top's global
+placement was given it (``-random_seed``, a trial setting, not in the flow).
+The hooks that cut M6 and M7 straps were trial scripts, not in the flow.
+
+Where the read data goes. Each bit of a write buffer SRAM's read data goes
+to the launch registers of all four buses: ``g_launch[1]`` (``u_link1``'s
+``hub_*`` bus) stands in the west corridor between the hub's wall and the
+first SRAM at y = 13 to 25 um, ``g_launch[0]`` (``u_link0``'s bus through
+``u_link1``'s stations, the ``ftin_*`` pins) in the same corridor at y = 40
+to 55 um, and their twins for ``u_link2`` and ``u_link3`` in the east
+corridor. The SRAMs' read pins lie at the bottom of their pin edges (y = 5.9
+to 12 um) and the write data and mask pins above them; the corridors are
+6.9 um wide. The route guides of B38 give the load: across the line
+y = 33.5 um (0.3 um under the SRAMs' top edges) the west corridor carries
+157 wires on M3, 101 on M5 and 50 on M7, which is its capacity on each
+layer, while over the second and third SRAM M5 carries 8 and 1 and M7 47
+and 12. Across the first SRAM (x = 165 um) M6, the only horizontal layer
+over it, carries 33 to 42 wires in each 4 um of height, against 42 that the
+reserve leaves. In the corridor the two launch sets' vertical branches and
+the first SRAM's 128 write data and mask wires all cross the SRAM row's top;
+over the SRAMs M6 is full with the read data bound for the walls.
+
+====  ==================================================== ========= ============ ================================
+run   change                                               partition first, end   sign-off on the layout
+====  ==================================================== ========= ============ ================================
+--    release 2.1 top                                      2.1       23, 20       setup +20.4, hold +7.2 ps
+B23   M6 pairs 1 and 3 of the six across the SRAM row cut  2.1       16, 16
+      over the row (0.3 um past its ends), with their vias
+B24   pairs 1 to 4 cut                                     2.1       18, 18
+B25   pairs 1 and 4 cut                                    2.1       8, 8
+B26   B25, the M7 pairs left in the corridors taken out    2.1       11, 11
+B27   B24, the M7 pairs left in the corridors taken out    2.1       13, 13
+B28   B25, placement's routability target 0.9              2.1       17, 17
+B29   B25, 6 um between the SRAM pairs                     2.1       10, 10
+B30   pairs 1, 4 and 5 cut                                 2.1       15, 15
+B31   B25, 4 um between the SRAM pairs                     2.1       16, 17
+B32   B25, SRAM row 2.16 um higher                         2.1       23, 23
+B33   B25, SRAM row 4.32 um higher                         2.1       24, 24
+B34   SRAM row 2.16 um higher, no pair cut                 2.1       35, 35
+B35   B25, SRAM row 2.16 um lower                          2.1       32, 32
+B36   B25, the M7 pairs left over the SRAMs taken out      2.1       18, 18
+B37   release 2.1 top flow                                 A49       22, 22
+B38   pairs 1 and 4 cut                                    A49       10, 10       setup +13.0, hold +8.5 ps
+B39   B38, the M7 pairs left over the SRAMs taken out      A49       26, 26
+B40   B38, the SRAMs' own M5 pairs every 1.44 um           A49       14, 14
+B41   B38, the top's tree without a non-default rule       A49       15, 15
+B42   B38, global routing without slack weights            A49       13, 13
+B43   B37, global routing without slack weights            A49       25, 25
+B44   B37 with placement seeds 2 and 3                     A49       19; 27
+B45   B38 with placement seeds 2 and 3                     A49       26; 23
+B46   plain channels 2.5 um instead of 4 (corridors        A49       16, 16
+      1.5 um wider)
+B47   B46 and 6 um between the SRAM pairs (corridors       A49       19; 12; 12
+      2.5 um wider), with seeds 2 and 3
+B48   release 2.1 top flow, with seed 2                    A58       15; 17       first draw: setup +1.3,
+                                                                                  hold +7.6 ps (pass)
+B49   B47's floorplan, with seed 2                         A58       18; 22
+B50   B49, pairs 1 and 4 cut, with seed 2                  A58       17; 24
+B51   B49, pairs 1 to 4 cut, with seed 2                   A58       18; 21
+====  ==================================================== ========= ============ ================================
+
+Where a row gives several draws they are separated by semicolons, each
+with the same count at the first route and at the end of the stage. Rows
+"with seed 2" or "with seeds 2 and 3" give the flow's own placement first;
+B44 and B45 give the two seeds alone (their own draws are B37 and B38).
+
+What they show: the top's count spreads by up to 8 tracks between draws of
+the same flow on the same partition (B44, B45, B47 to B51), and by as much
+between partitions. Cutting M6 pairs over the SRAM row looked like the lever
+at first (B25 and B38, 8 and 10 against 20 and 22), but with two more draws
+each on A49 the flow without the cut read 22, 19 and 27 and with it 10, 26
+and 23: no gain beyond the spread. Wider corridors (B46, B47) read 16, 19, 12
+and 12 on A49, against 22, 19 and 27 for the release floorplan, but on A58
+18 and 22 against 15 and 17. Moving the SRAM row (B32 to B35), taking out
+more straps (B24, B26, B27, B36, B39, B40), the tree's rule and global
+routing without slack weights (B41 to B43), which ended the partition's
+overflow, gave no gain either. The corridors and the M6 over the SRAM row
+run at their capacity by what the floorplan asks of them: every read data
+bit reaches both walls, and each wall's corridor holds two sets of 256
+launch registers beside an outer SRAM's pin edge.
+
+Release 2.2 keeps release 2.1's top flow and floorplan on the partition of
+A58 (B48, the flow's own placement, ``runs/release_2.2.rst``): 15 tracks at the first route
+and at the end of the stage, against 20 in release 2.1. Its setup slack at
+sign-off is +1.3 ps, on ``hresetn`` into the AHB-Lite slave's ``waiting``
+register through three hold buffers that the tree stage's repair put on the
+input's shared branch (release 2.1: +39.0 ps at that register); the slave's
+inputs were the top's tightest paths in every release. The top's overflow
+stays open: it needs a floorplan in which the corridors beside the walls
+carry less, for example launch registers of one bus per corridor or read
+data that reaches each wall once; none was built.
