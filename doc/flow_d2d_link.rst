@@ -365,7 +365,11 @@ Clock tree
 
 The tree is built with BUFx4, BUFx8 and BUFx12 and a skew bound of 20 ps,
 since sign-off holds every register on a port path to 30 ps of the mean clock
-arrival. The flow times both corners from here on (SS for setup, FF for
+arrival. Since release 2.2 no net of the tree gets a non-default rule. The
+layout tool's default gave the upper half of the levels double spacing, and
+the trunks of the queue SRAMs' gated clocks run north through the band at the
+replay SRAM's foot, whose gcells global routing fills to their last track
+(trials A48 and A49 in ``runs/d2d_link_route.rst``). The flow times both corners from here on (SS for setup, FF for
 hold), with the SRAM views in both. Clock wires are estimated as M5, where
 the tree is routed, and not by the platform's 51 ohm/um.
 
@@ -406,11 +410,19 @@ repairs, with every overflowing edge still holding free tracks. Most of it
 was on M6 over the queue columns and in the gcells cut by the SRAMs' pin
 edges, where the M4 pins are reached.
 
-With the reduced reserve, global routing ends with 4 to 39 tracks over, one
+With the reduced reserve, global routing ended with 4 to 39 tracks over, one
 track on each edge and all with free tracks, at the SRAM pin edges and under
-the replay SRAM's south-east corner. Every layout since then has routed with
-no violation in 40 to 100 s on eight threads. The rest of the flow runs on
-four.
+the replay SRAM's south-east corner, until the layout changes of release 2.1
+took it to 2. Since release 2.2 global routing weighs no net by its slack
+(``-critical_nets_percentage 0``): with the weights, nets with little slack
+kept their direct routes through the band at the replay SRAM's foot, and its
+last track over stayed there. Without them, and without the tree's rule, the
+partition's global routing ends with no overflow at the first route and after
+the stage's repairs; the repairs that follow and the ECO time every path as
+before, and sign-off's setup slack rose from +4.7 to +12.6 ps in the trial.
+Another placement seed of the same flow ended 5 tracks short (trial A59), so
+the zero has no margin. Every layout has routed with no violation in 40 to
+100 s on eight threads. The rest of the flow runs on four.
 
 ECO and finishing
 -----------------
@@ -482,10 +494,10 @@ been made.
 Open items
 ----------
 
-* Global routing still ends with a few tracks of overflow at the SRAM pin
-  edges and under the replay SRAM, all on edges with free tracks. Detailed
-  routing clears it, but the target of no overflow before detailed routing is
-  not met.
+* Global routing ends with no overflow since release 2.2, but with no
+  margin: the band at the replay SRAM's foot runs at its full capacity, and
+  another placement draw of the same flow ended 5 tracks short
+  (``runs/d2d_link_route.rst``, trials A48 to A59).
 * The replay SRAM's write data comes from the CRC logic, in parallel with the
   transmit register, so the CRC tree must reach both the south strip and the
   replay SRAM's pins in one cycle. Writing the SRAM from the transmit register
