@@ -420,8 +420,8 @@ last track over stayed there. Without them, and without the tree's rule, the
 partition's global routing ends with no overflow at the first route and after
 the stage's repairs; the repairs that follow and the ECO time every path as
 before, and sign-off's setup slack rose from +4.7 to +12.6 ps in the trial.
-Another placement seed of the same flow ended 5 tracks short (trial A59), so
-the zero has no margin. Every layout has routed with no violation in 40 to
+Another placement seed of the same flow ended 5 tracks short at the first
+route and 3 at the end of the stage (trial A59), so the zero has no margin. Every layout has routed with no violation in 40 to
 100 s on eight threads. The rest of the flow runs on four.
 
 ECO and finishing
@@ -496,7 +496,7 @@ Open items
 
 * Global routing ends with no overflow since release 2.2, but with no
   margin: the band at the replay SRAM's foot runs at its full capacity, and
-  another placement draw of the same flow ended 5 tracks short
+  another placement draw of the same flow ended 3 tracks short
   (``runs/d2d_link_route.rst``, trials A48 to A59).
 * The replay SRAM's write data comes from the CRC logic, in parallel with the
   transmit register, so the CRC tree must reach both the south strip and the

@@ -309,11 +309,11 @@ repairs kept to the ends under the hold margin, a trial on release 2.0's
 partition ended global routing with no overflow, and release 2.1, on its own
 partition, with 20 tracks, seven of them on M6 where the write buffer SRAMs'
 read data crosses the first SRAM. Release 2.2, the same top flow on a new
-partition layout, ended with 15. Trials after release 2.1 (B23 to B51 in
-``runs/d2d_top_route.rst``) cut M6 and M7 straps over the SRAM row, moved it,
-widened the corridors and drew other placement seeds; the count spread by up
-to 8 tracks between draws of one flow, and no change moved it further than
-that. The route guides show why: across the SRAM row's top the west corridor
+partition layout, ended with 15 at the first route and 11 at the end of the
+stage. Trials after release 2.1 (B23 to B51 in ``runs/d2d_top_route.rst``)
+cut M6 and M7 straps over the SRAM row, moved it, widened the corridors and
+drew other placement seeds; the count spread by up to 13 tracks between
+draws of one flow, and no change moved it further than that. The route guides show why: across the SRAM row's top the west corridor
 carries as many wires as M3, M5 and M7 hold, and over the SRAMs M6 is full,
 since every read data bit reaches both walls and each corridor holds two
 sets of 256 launch registers beside an outer SRAM's pin edge. Detailed

@@ -464,19 +464,19 @@ run change (each row on A43, release 2.1's layout, unless it names one) first   
 --  A43, release 2.1's layout                                          2        2      setup +4.7, hold +9.7 ps,
                                                                                        drop 0.36/0.35% (pass)
 A48 tree's non-default rule on its root nets only                      3        3
-A49 no non-default rule on the tree                                    1        1      setup +7.0, hold +9.6 ps,
+A49 no non-default rule on the tree                                    1        0      setup +7.0, hold +9.6 ps,
                                                                                        drop 0.36/0.35% (pass)
-A50 ``hub_*`` band one pin row (0.576 um) higher                       5        5
-A51 A49, placement's routability target 0.9 instead of 1.0            5        6
-A52 A49, routability target 0.8                                        8        8
-A53 A49, band from 43.0 to 48.1 um                                     3        3
-A54 A49, ``hub_*`` band one pin row higher                             3        3
-A55 A43 with placement seeds 2 and 3                                   1, 2     1, 2
-A56 A49 with placement seed 2                                          1        1
+A50 ``hub_*`` band one pin row (0.576 um) higher                       5        2
+A51 A49, placement's routability target 0.9 instead of 1.0            6        4
+A52 A49, routability target 0.8                                        8        6
+A53 A49, band from 43.0 to 48.1 um                                     3        2
+A54 A49, ``hub_*`` band one pin row higher                             3        2
+A55 A43 with placement seeds 2 and 3                                   1; 2     2; 9
+A56 A49 with placement seed 2                                          1        5
 A57 A43, global routing without slack weights                          2        2
 A58 A49, global routing without slack weights                          0        0      setup +12.6, hold +9.0 ps,
                                                                                        drop 0.36/0.35% (pass)
-A59 A58 with placement seed 2                                          5        5
+A59 A58 with placement seed 2                                          5        3
 === ================================================================== ======== ====== ==========================
 
 "Without slack weights" is ``-critical_nets_percentage 0``: global routing
@@ -486,25 +486,27 @@ capacity stayed where it was in the rounds that remove overflow.
 
 What they show:
 
-* The counts spread by 1 to 5 tracks between layouts that differ in a seed
-  alone (A55, A56, A59), which is as large as any change's effect here. No
-  single trial proves a cause at this level; the foot's band runs at its full
-  24 tracks a gcell in all of them.
+* The counts spread by up to 7 tracks between layouts that differ in a seed
+  alone (A55, A56, A59), most of it from the stage's repairs: the first
+  route read 1 to 5 and the end of the stage 2 to 9. That is as large as any
+  change's effect here, so no single trial proves a cause at this level; the
+  foot's band runs at its full 24 tracks a gcell in all of them.
 * The tree's rule is the one change with a mechanism seen in the routes:
-  the two trunks crossing the foot took four tracks where two suffice. Without
-  it the count was 1 in both draws (A49, A56) against 2, 2 and 1 for A43's
-  flow (A43, A55), and sign-off's setup and hold were unchanged within
-  2.6 ps.
+  the two trunks crossing the foot took four tracks where two suffice.
+  Without it the first route read 1 in both draws (A49, A56) against 2, 1
+  and 2 for A43's flow (A43, A55); at the end of the stage A49 read none and
+  A56 5. Sign-off's setup and hold on A49 were within 2.3 ps of A43's.
 * A lower routability target spread the cells further and routed worse
   (A51, A52); moving the ``hub_*`` band (A50, A54) or a taller band (A53)
-  gave 3 to 5.
+  gave 3 to 5 at the first route and 2 at the end.
 * A58, the tree without its rule and global routing without slack weights,
-  ended global routing with no overflow at the first route and after the
-  stage's repairs, and its sign-off setup rose to +12.6 ps (the repairs after
-  global routing and the ECO time every path, as before). The same flow with
-  another placement seed (A59) ended 5 tracks short, so the zero has no
-  margin: it holds for this netlist and flow, which repeat exactly, and a
-  change to the netlist may bring a few tracks back.
+  ended global routing with no overflow at the first route and after each
+  of the stage's repairs, and its sign-off setup rose to +12.6 ps (the
+  repairs after global routing and the ECO time every path, as before). The
+  same flow with another placement seed (A59) ended 5 tracks short at the
+  first route and 3 at the end, so the zero has no margin: it holds for this
+  netlist and flow, which repeat exactly, and a change to the netlist may
+  bring a few tracks back.
 
 Release 2.2 takes A58 (``runs/release_2.2.rst``): the partition's layout of
 release 2.1 with the clock tree's non-default rule off and global routing

@@ -647,72 +647,77 @@ reserve leaves. In the corridor the two launch sets' vertical branches and
 the first SRAM's 128 write data and mask wires all cross the SRAM row's top;
 over the SRAMs M6 is full with the read data bound for the walls.
 
-====  ==================================================== ========= ============ ================================
-run   change                                               partition first, end   sign-off on the layout
-====  ==================================================== ========= ============ ================================
---    release 2.1 top                                      2.1       23, 20       setup +20.4, hold +7.2 ps
-B23   M6 pairs 1 and 3 of the six across the SRAM row cut  2.1       16, 16
-      over the row (0.3 um past its ends), with their vias
-B24   pairs 1 to 4 cut                                     2.1       18, 18
-B25   pairs 1 and 4 cut                                    2.1       8, 8
-B26   B25, the M7 pairs left in the corridors taken out    2.1       11, 11
-B27   B24, the M7 pairs left in the corridors taken out    2.1       13, 13
-B28   B25, placement's routability target 0.9              2.1       17, 17
-B29   B25, 6 um between the SRAM pairs                     2.1       10, 10
-B30   pairs 1, 4 and 5 cut                                 2.1       15, 15
-B31   B25, 4 um between the SRAM pairs                     2.1       16, 17
-B32   B25, SRAM row 2.16 um higher                         2.1       23, 23
-B33   B25, SRAM row 4.32 um higher                         2.1       24, 24
-B34   SRAM row 2.16 um higher, no pair cut                 2.1       35, 35
-B35   B25, SRAM row 2.16 um lower                          2.1       32, 32
-B36   B25, the M7 pairs left over the SRAMs taken out      2.1       18, 18
-B37   release 2.1 top flow                                 A49       22, 22
-B38   pairs 1 and 4 cut                                    A49       10, 10       setup +13.0, hold +8.5 ps
-B39   B38, the M7 pairs left over the SRAMs taken out      A49       26, 26
-B40   B38, the SRAMs' own M5 pairs every 1.44 um           A49       14, 14
-B41   B38, the top's tree without a non-default rule       A49       15, 15
-B42   B38, global routing without slack weights            A49       13, 13
-B43   B37, global routing without slack weights            A49       25, 25
-B44   B37 with placement seeds 2 and 3                     A49       19; 27
-B45   B38 with placement seeds 2 and 3                     A49       26; 23
-B46   plain channels 2.5 um instead of 4 (corridors        A49       16, 16
-      1.5 um wider)
-B47   B46 and 6 um between the SRAM pairs (corridors       A49       19; 12; 12
-      2.5 um wider), with seeds 2 and 3
-B48   release 2.1 top flow, with seed 2                    A58       15; 17       first draw: setup +1.3,
-                                                                                  hold +7.6 ps (pass)
-B49   B47's floorplan, with seed 2                         A58       18; 22
-B50   B49, pairs 1 and 4 cut, with seed 2                  A58       17; 24
-B51   B49, pairs 1 to 4 cut, with seed 2                   A58       18; 21
-====  ==================================================== ========= ============ ================================
+=====  ====================================================  =========  ======================  =========================
+run    change                                                partition  first, end              sign-off on the layout
+=====  ====================================================  =========  ======================  =========================
+--     release 2.1 top                                       2.1        23, 20                  setup +20.4, hold +7.2 ps
+B23    M6 pairs 1 and 3 of the six across the SRAM row cut   2.1        16, 10
+       over the row (0.3 um past its ends), with their vias
+B24    pairs 1 to 4 cut                                      2.1        18, 15
+B25    pairs 1 and 4 cut                                     2.1        8, 4
+B26    B25, the M7 pairs left in the corridors taken out     2.1        11, 11
+B27    B24, the M7 pairs left in the corridors taken out     2.1        13, 8
+B28    B25, placement's routability target 0.9               2.1        17, 10
+B29    B25, 6 um between the SRAM pairs                      2.1        10, 4
+B30    pairs 1, 4 and 5 cut                                  2.1        15, 11
+B31    B25, 4 um between the SRAM pairs                      2.1        17, 17
+B32    B25, SRAM row 2.16 um higher                          2.1        23, 18
+B33    B25, SRAM row 4.32 um higher                          2.1        24, 13
+B34    SRAM row 2.16 um higher, no pair cut                  2.1        35, 22
+B35    B25, SRAM row 2.16 um lower                           2.1        32, 24
+B36    B25, the M7 pairs left over the SRAMs taken out       2.1        18, 12
+B37    release 2.1 top flow                                  A49        22, 21
+B38    pairs 1 and 4 cut                                     A49        10, 7                   setup +13.0, hold +8.5 ps
+B39    B38, the M7 pairs left over the SRAMs taken out       A49        26, 16
+B40    B38, the SRAMs' own M5 pairs every 1.44 um            A49        14, 6
+B41    B38, the top's tree without a non-default rule        A49        15, 11
+B42    B38, global routing without slack weights             A49        13, 12
+B43    B37, global routing without slack weights             A49        25, 23
+B44    B37 with placement seeds 2 and 3                      A49        19, 13; 27, 15
+B45    B38 with placement seeds 2 and 3                      A49        26, 13; 23, 18
+B46    plain channels 2.5 um instead of 4 (corridors         A49        16, 13
+       1.5 um wider)
+B47    B46 and 6 um between the SRAM pairs (corridors        A49        19, 13; 12, 11; 12, 10
+       2.5 um wider), with seeds 2 and 3
+B48    release 2.1 top flow, with seed 2                     A58        15, 11; 17, 7           first draw: setup +1.3,
+                                                                                                hold +7.6 ps (pass)
+B49    B47's floorplan, with seed 2                          A58        18, 10; 22, 20
+B50    B49, pairs 1 and 4 cut, with seed 2                   A58        17, 14; 24, 24
+B51    B49, pairs 1 to 4 cut, with seed 2                    A58        18, 13; 21, 17
+=====  ====================================================  =========  ======================  =========================
 
-Where a row gives several draws they are separated by semicolons, each
-with the same count at the first route and at the end of the stage. Rows
-"with seed 2" or "with seeds 2 and 3" give the flow's own placement first;
-B44 and B45 give the two seeds alone (their own draws are B37 and B38).
+Where a row gives several draws they are separated by semicolons, each as
+its first route and the end of the stage. Rows "with seed 2" or "with seeds
+2 and 3" give the flow's own placement first; B44 and B45 give the two seeds
+alone (their own draws are B37 and B38). In every top trial the stage's
+repairs left the count the same or lower.
 
-What they show: the top's count spreads by up to 8 tracks between draws of
-the same flow on the same partition (B44, B45, B47 to B51), and by as much
-between partitions. Cutting M6 pairs over the SRAM row looked like the lever
-at first (B25 and B38, 8 and 10 against 20 and 22), but with two more draws
-each on A49 the flow without the cut read 22, 19 and 27 and with it 10, 26
-and 23: no gain beyond the spread. Wider corridors (B46, B47) read 16, 19, 12
-and 12 on A49, against 22, 19 and 27 for the release floorplan, but on A58
-18 and 22 against 15 and 17. Moving the SRAM row (B32 to B35), taking out
-more straps (B24, B26, B27, B36, B39, B40), the tree's rule and global
-routing without slack weights (B41 to B43), which ended the partition's
-overflow, gave no gain either. The corridors and the M6 over the SRAM row
-run at their capacity by what the floorplan asks of them: every read data
-bit reaches both walls, and each wall's corridor holds two sets of 256
-launch registers beside an outer SRAM's pin edge.
+What they show: the top's count spreads by up to 10 tracks at the first
+route and 13 at the end of the stage between draws of the same flow on the
+same partition (B44, B45, B47 to B51), and by as much between partitions.
+Cutting M6 pairs over the SRAM row looked like the lever at first (B25 and
+B38: 8 and 10 at the first route against 23 and 22), but with two more
+draws each on A49 the flow without the cut read 22, 19 and 27 at the first
+route (21, 13 and 15 at the end) and with it 10, 26 and 23 (7, 13 and 18):
+no gain beyond the spread. Wider corridors (B46, B47) read 16, 19, 12 and 12
+(13, 13, 11 and 10) on A49, but on A58 18 and 22 (10 and 20) against 15 and
+17 (11 and 7) for the release floorplan. Moving the SRAM row (B32 to B35),
+taking out more straps (B24, B26, B27, B36, B39, B40), the tree's rule and
+global routing without slack weights (B41 to B43), which ended the
+partition's overflow, gave no gain either. The corridors and the M6 over the
+SRAM row run at their capacity by what the floorplan asks of them: every
+read data bit reaches both walls, and each wall's corridor holds two sets of
+256 launch registers beside an outer SRAM's pin edge.
 
 Release 2.2 keeps release 2.1's top flow and floorplan on the partition of
-A58 (B48, the flow's own placement, ``runs/release_2.2.rst``): 15 tracks at the first route
-and at the end of the stage, against 20 in release 2.1. Its setup slack at
-sign-off is +1.3 ps, on ``hresetn`` into the AHB-Lite slave's ``waiting``
-register through three hold buffers that the tree stage's repair put on the
-input's shared branch (release 2.1: +39.0 ps at that register); the slave's
-inputs were the top's tightest paths in every release. The top's overflow
-stays open: it needs a floorplan in which the corridors beside the walls
-carry less, for example launch registers of one bus per corridor or read
-data that reaches each wall once; none was built.
+A58 (B48, the flow's own placement, ``runs/release_2.2.rst``): 15 tracks at
+the first route and 11 at the end of the stage, against 23 and 20 in release
+2.1. Its setup slack at sign-off is +1.3 ps, on ``hresetn`` into the
+AHB-Lite slave's ``waiting`` register through three hold buffers that the
+tree stage's repair put on the input's shared branch, which also feeds
+registers whose hold at FF is within 14 ps of its limit (release 2.1: +39.0
+ps at ``waiting``); the slave's inputs were the top's tightest paths in
+every release. The top's overflow stays open: it needs a floorplan in which
+the corridors beside the walls carry less, for example launch registers of
+one bus per corridor or read data that reaches each wall once; none was
+built.

@@ -83,3 +83,7 @@ overflow_trial_B15,d2d_top,signoff,7.7,0.0,10.0,3,,37715,527ddc9,overflow trial:
 overflow_trial_B16,d2d_top,signoff,11.0,0.0,8.6,0,,37715,527ddc9,overflow trial: B15 without hold padding in the tree and global-route repairs; end 0
 release21_link,d2d_link,signoff,4.7,0.0,9.7,2,0,6901,97ebcf5,release 2.1 at 833 ps: SIGNOFF PASS; global routing 2 tracks short at the first route and at the end of the stage; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
 release21_top,d2d_top,signoff,20.4,0.0,7.2,23,0,37715,97ebcf5,release 2.1 at 833 ps: SIGNOFF PASS; every own check passes; global routing 23 tracks short at the first route and 20 at the end of the stage; flat +21.5 ps setup and +7.2 ps hold; 909 ps timing run passes
+overflow_trial_A49,d2d_link,signoff,7.0,0.0,9.6,1,,6901,2a82003,overflow trial (runs/d2d_link_route.rst): release 2.1's layout with no non-default rule on the clock tree; global routing 1 track short at the first route and none at the end of the stage; drop 0.36/0.35%
+overflow_trial_A58,d2d_link,signoff,12.6,0.0,9.0,0,,6901,2a82003,overflow trial: A49 with global routing without slack weights; no overflow at the first route or the end of the stage; drop 0.36/0.35%; the flow taken for release 2.2
+overflow_trial_B38,d2d_top,signoff,13.0,0.0,8.5,10,,37715,2a82003,overflow trial (runs/d2d_top_route.rst): M6 pairs 1 and 4 cut over the SRAM row on partition A49; first route 10, end 7; other draws 26/13 and 23/18; not taken
+overflow_trial_B48,d2d_top,signoff,1.3,0.0,7.6,15,,37715,2a82003,overflow trial: release 2.1's top flow on partition A58; first route 15, end 11; another draw 17/7; the top of release 2.2
