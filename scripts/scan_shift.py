@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 BUFFERS = ("BUF", "HB")
-INVERTERS = ("INV",)
+# CKINVDC is the kit's clock inverter; timing repair also puts it on data nets
+INVERTERS = ("INV", "CKINV")
 UNSCANNED = ("DFF", "DHL", "DLL", "ASYNC")
 PERIOD_NS = 10.0
 EXTRA_CYCLES = 200

@@ -75,6 +75,12 @@ class ScanShift(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("scan shift: PASS", result.stdout)
 
+    def test_chain_through_clock_inverter_passes(self):
+        result = self.run_case("scan_pair_clock_inverter.v")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("chain 1: 2 flops, not inverting", result.stdout)
+        self.assertIn("scan shift: PASS", result.stdout)
+
     def test_cut_chain_fails(self):
         result = self.run_case("scan_pair_cut.v")
         self.assertNotEqual(result.returncode, 0, result.stdout)
