@@ -165,30 +165,30 @@ must refuse.
 Measured on the routed top
 --------------------------
 
-On the top of release 2.1 (``runs/release_2.1.rst``, the 1.2 GHz grade) the
+On the top of release 2.2 (``runs/release_2.2.rst``, the 1.2 GHz grade) the
 check passes with these figures. Lengths are the top-level wire of all the
 bus's wires together, in um, the channel wires included.
 
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
 bus      direction wires repeaters feedthrough M2   M3    M4    M5   M6   M7
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
-u_link0  forward   324   54        u_link1     587  1,309 1,429 375  873  31
-u_link0  return    14    1         u_link1     20   13    101   14   130  7
-u_link1  forward   324   4         none        489  1,119 764   425  218  23
-u_link1  return    14    2         none        10   39    79    95   169  16
-u_link2  forward   324   4         none        531  1,137 708   518  155  65
-u_link2  return    14    11        none        25   47    157   164  176  26
-u_link3  forward   324   39        u_link2     692  1,079 1,479 259  659  18
-u_link3  return    14    4         u_link2     21   31    156   56   158  3
+u_link0  forward   324   51        u_link1     612  1,256 1,362 451  859  52
+u_link0  return    14    1         u_link1     19   22    95    14   130  0
+u_link1  forward   324   3         none        458  1,106 713   468  264  40
+u_link1  return    14    7         none        14   66    110   62   97   60
+u_link2  forward   324   3         none        531  1,030 774   351  89   19
+u_link2  return    14    6         none        20   59    147   111  157  108
+u_link3  forward   324   38        u_link2     718  900   1,441 215  616  13
+u_link3  return    14    7         u_link2     22   76    145   103  189  3
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
 
 An outer bus adds its 4 um channel wire to the run from the hub. All 338
 wires of each outer bus pass exactly one station register, and every channel
 wire runs straight from ``ftout_*`` to ``hub_*`` with no cell. The outer
-buses carry more repeaters (54 and 39 against 4 and 4), which the timing
+buses carry more repeaters (51 and 38 against 3 and 3), which the timing
 repair added on their way to the ``ftin_*`` band higher up the partition's
-edge; release 2.0 had 38 and 21. M2 and M3 carry 41 to 54% of a forward
-bus's length, which is more than the plan wanted. Most of it is the short
-pieces between the launch registers, their inverters and the M4 and M6
-tracks. The earlier figures of run 10, with 32
+edge; release 2.1 had 54 and 39, release 2.0 38 and 21. M2 and M3 carry
+40 to 56% of a forward bus's length, which is more than the plan wanted. Most
+of it is the short pieces between the launch registers, their inverters and
+the M4 and M6 tracks. The earlier figures of run 10, with 32
 and 31 repeaters on the outer buses, are in ``runs/d2d_top_route.rst``.

@@ -291,7 +291,7 @@ the inner copy's station, up to 40 um from its west edge. Inside, 384 ps at
 833 ps (422 ps at 909 ps) reach from the pin to the register, which covers an
 input buffer and 40 um of M6 with room.
 
-Flat timing of the release 2.0 run (``runs/release_2.0.rst``, at 833 ps)
+Flat timing of the release 2.2 run (``runs/release_2.2.rst``, at 833 ps)
 gives each copy's worst figure outside the partition, in ps in ``func``,
 against the budgets of both modes. Columns 0 to 3 are ``u_link0`` to
 ``u_link3``. The table is written by ``scripts/budget_table.py`` from that
@@ -301,24 +301,24 @@ run's flat timing logs. In ``shift`` every figure stays under 2.2 ns against
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
-``hub_*``           inp 422  3000  309  222  214  307  148  107  105  147
-``hub_*``           out 422  3000  288  305  354  289  143  145  170  145
-``ftin_*``          inp 422  3000  -    249  233  -    -    130  128  -
-``ftin_*``          out 422  3000  -    204  261  -    -    104  126  -
-``ftout_*``         inp 422  3000  -    273  274  -    -    139  140  -
-``ftout_*``         out 422  3000  -    333  333  -    -    143  143  -
-``tx_*``            out 430  3000  408  400  397  407  386  378  376  384
-``rx_*``            inp 490  3000  444  452  454  445  423  431  433  425
-``rst_n``           inp 300  3000  184  133  146  170  91   71   73   80
-``cfg_link_enable`` inp 450  3000  331  240  229  289  160  112  108  136
-``scan_in*``        inp 500  3000  344  497  499  337  170  476  478  166
-``scan_out*``       out 450  3000  226  328  309  213  109  157  146  103
+``hub_*``           inp 422  3000  263  210  247  255  116  102  115  116
+``hub_*``           out 422  3000  317  297  354  325  153  150  182  153
+``ftin_*``          inp 422  3000  -    246  226  -    -    122  117  -
+``ftin_*``          out 422  3000  -    225  297  -    -    113  144  -
+``ftout_*``         inp 422  3000  -    246  254  -    -    132  131  -
+``ftout_*``         out 422  3000  -    304  297  -    -    159  160  -
+``tx_*``            out 430  3000  399  407  406  407  384  384  385  385
+``rx_*``            inp 490  3000  450  442  443  443  427  427  426  426
+``rst_n``           inp 300  3000  177  123  144  171  87   63   68   84
+``cfg_link_enable`` inp 450  3000  255  268  238  303  147  142  121  157
+``scan_in*``        inp 500  3000  270  479  480  276  122  471  469  130
+``scan_out*``       out 450  3000  210  367  359  211  104  178  178  103
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 
 Every bundle holds in all four placements. The tightest are the inner
-copies' scan inputs (499 ps against 500, 498.6 ps in the log) and the
-transmit outputs (408 ps against 430). The receive inputs need at most
-454 ps against 490. A dash marks a bundle that no
+copies' scan inputs (480 ps against 500, 480.0 ps in the log) and the
+transmit outputs (407 ps against 430). The receive inputs need at most
+450 ps against 490. A dash marks a bundle that no
 path uses in that copy: the outer copies' feedthrough is tied off. The
 1.1 GHz grade's budgets (460 ps on the bus ports, 520 ps on the receive
 inputs) are looser than these, and the 909 ps timing run of the same

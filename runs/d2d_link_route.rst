@@ -459,7 +459,7 @@ lowest pins of the ``hub_*`` band (y = 7 to 10 um), since the 2.2 um strip
 holds one register a row.
 
 === ================================================================== ======== ====== ==========================
-run change (each row on A43, release 2.1's layout, unless it names one) first    end    sign-off on the layout
+run change (each row on A43, release 2.1's layout, unless named)       first    end    sign-off on the layout
 === ================================================================== ======== ====== ==========================
 --  A43, release 2.1's layout                                          2        2      setup +4.7, hold +9.7 ps,
                                                                                        drop 0.36/0.35% (pass)
@@ -467,7 +467,7 @@ A48 tree's non-default rule on its root nets only                      3        
 A49 no non-default rule on the tree                                    1        0      setup +7.0, hold +9.6 ps,
                                                                                        drop 0.36/0.35% (pass)
 A50 ``hub_*`` band one pin row (0.576 um) higher                       5        2
-A51 A49, placement's routability target 0.9 instead of 1.0            6        4
+A51 A49, placement's routability target 0.9 instead of 1.0             6        4
 A52 A49, routability target 0.8                                        8        6
 A53 A49, band from 43.0 to 48.1 um                                     3        2
 A54 A49, ``hub_*`` band one pin row higher                             3        2

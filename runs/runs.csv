@@ -87,3 +87,5 @@ overflow_trial_A49,d2d_link,signoff,7.0,0.0,9.6,1,,6901,2a82003,overflow trial (
 overflow_trial_A58,d2d_link,signoff,12.6,0.0,9.0,0,,6901,2a82003,overflow trial: A49 with global routing without slack weights; no overflow at the first route or the end of the stage; drop 0.36/0.35%; the flow taken for release 2.2
 overflow_trial_B38,d2d_top,signoff,13.0,0.0,8.5,10,,37715,2a82003,overflow trial (runs/d2d_top_route.rst): M6 pairs 1 and 4 cut over the SRAM row on partition A49; first route 10, end 7; other draws 26/13 and 23/18; not taken
 overflow_trial_B48,d2d_top,signoff,1.3,0.0,7.6,15,,37715,2a82003,overflow trial: release 2.1's top flow on partition A58; first route 15, end 11; another draw 17/7; the top of release 2.2
+release22_link,d2d_link,signoff,12.6,0.0,9.0,0,0,6901,c0b1a07,release 2.2 at 833 ps: SIGNOFF PASS; no global-route overflow at the first route or the end of the stage; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
+release22_top,d2d_top,signoff,1.3,0.0,7.6,15,0,37715,c0b1a07,release 2.2 at 833 ps: SIGNOFF PASS; every own check passes; global routing 15 tracks short at the first route and 11 at the end of the stage; flat +3.8 ps setup and +4.8 ps hold; 909 ps timing run passes
