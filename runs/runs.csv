@@ -89,3 +89,6 @@ overflow_trial_B38,d2d_top,signoff,13.0,0.0,8.5,10,,37715,2a82003,overflow trial
 overflow_trial_B48,d2d_top,signoff,1.3,0.0,7.6,15,,37715,2a82003,overflow trial: release 2.1's top flow on partition A58; first route 15, end 11; another draw 17/7; the top of release 2.2
 release22_link,d2d_link,signoff,12.6,0.0,9.0,0,0,6901,c0b1a07,release 2.2 at 833 ps: SIGNOFF PASS; no global-route overflow at the first route or the end of the stage; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
 release22_top,d2d_top,signoff,1.3,0.0,7.6,15,0,37715,c0b1a07,release 2.2 at 833 ps: SIGNOFF PASS; every own check passes; global routing 15 tracks short at the first route and 11 at the end of the stage; flat +3.8 ps setup and +4.8 ps hold; 909 ps timing run passes
+overflow_trial_B53,d2d_top,grt,,,,31,,,2c66e07,overflow trial (runs/d2d_top_route.rst): write buffer SRAMs in two columns beside the walls 9 um from them; first route 31 and end 31; not taken
+overflow_trial_B57,d2d_top,grt,,,,29,,,2c66e07,overflow trial: the outer buses' launch registers in regions above the SRAM row; first route 29 and end 29; not taken
+overflow_trial_B65,d2d_top,grt,,,,39,,,2c66e07,overflow trial: SRAMs in two columns back to back in the middle with the map SRAM between them; first route 39 and end 7; other draws 20/14 and 9/7; not taken
