@@ -12,3 +12,6 @@ rename ::repair_timing_helper ::repair_timing_helper_flow
 proc ::repair_timing_helper { args } {
   ::repair_timing_helper_flow {*}$args {*}$::env(TREE_REPAIR_ARGS)
 }
+
+# The router's reserve on each layer is a layout script of the top's flow.
+source $::env(TOP_FLOW_DIR)/global_route_layers.tcl
