@@ -120,8 +120,13 @@ repair_design
 # put two delay cells on rx_nak_seq[6] of three partitions, whose slack was
 # already 11.9 ps or more. ECO_REPAIR_ARGS keeps the repair to the ends under
 # its margin, which is 8 ps because sign-off's extraction reads hold up to
-# 3.3 ps lower than this session.
-repair_timing -setup_margin 0 -hold_margin 8 -verbose {*}$::env(ECO_REPAIR_ARGS)
+# 3.3 ps lower than this session. Hold repair spends setup slack down to the
+# setup margin, and the new route of the nets that it touched then moves
+# setup by another picosecond or so: with a setup margin of 0 a hold cell on
+# an AHB-Lite read data register left -1.0 ps here and -0.5 ps at sign-off
+# (runs/d2d_top_route.rst, "Release 2.3"). The margin is the flow's 5 ps, as
+# in the stages before.
+repair_timing -setup_margin 5 -hold_margin 8 -verbose {*}$::env(ECO_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
 
