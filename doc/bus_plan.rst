@@ -165,21 +165,21 @@ must refuse.
 Measured on the routed top
 --------------------------
 
-On the top of release 2.2 (``runs/release_2.2.rst``, the 1.2 GHz grade) the
+On the top of release 2.3 (``runs/release_2.3.rst``, the 1.2 GHz grade) the
 check passes with these figures. Lengths are the top-level wire of all the
 bus's wires together, in um, the channel wires included.
 
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
 bus      direction wires repeaters feedthrough M2   M3    M4    M5   M6   M7
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
-u_link0  forward   324   51        u_link1     612  1,256 1,362 451  859  52
-u_link0  return    14    1         u_link1     19   22    95    14   130  0
-u_link1  forward   324   3         none        458  1,106 713   468  264  40
-u_link1  return    14    7         none        14   66    110   62   97   60
-u_link2  forward   324   3         none        531  1,030 774   351  89   19
-u_link2  return    14    6         none        20   59    147   111  157  108
-u_link3  forward   324   38        u_link2     718  900   1,441 215  616  13
-u_link3  return    14    7         u_link2     22   76    145   103  189  3
+u_link0  forward   324   51        u_link1     510  1,308 1,465 427  868  24
+u_link0  return    14    1         u_link1     19   28    120   8    105  0
+u_link1  forward   324   3         none        443  1,218 710   374  255  17
+u_link1  return    14    7         none        14   68    106   119  98   2
+u_link2  forward   324   3         none        518  1,140 784   261  70   0
+u_link2  return    14    6         none        23   51    142   195  157  33
+u_link3  forward   324   38        u_link2     612  945   1,553 182  603  0
+u_link3  return    14    7         u_link2     13   68    134   107  209  7
 ======== ========= ===== ========= =========== ==== ===== ===== ==== ==== ===
 
 An outer bus adds its 4 um channel wire to the run from the hub. All 338
@@ -187,8 +187,9 @@ wires of each outer bus pass exactly one station register, and every channel
 wire runs straight from ``ftout_*`` to ``hub_*`` with no cell. The outer
 buses carry more repeaters (51 and 38 against 3 and 3), which the timing
 repair added on their way to the ``ftin_*`` band higher up the partition's
-edge; release 2.1 had 54 and 39, release 2.0 38 and 21. M2 and M3 carry
-40 to 56% of a forward bus's length, which is more than the plan wanted. Most
+edge; release 2.2 had 51 and 38 too, release 2.1 54 and 39, release 2.0
+38 and 21. M2 and M3 carry
+about 40 to 60% of a forward bus's length, which is more than the plan wanted. Most
 of it is the short pieces between the launch registers, their inverters and
 the M4 and M6 tracks. The earlier figures of run 10, with 32
 and 31 repeaters on the outer buses, are in ``runs/d2d_top_route.rst``.

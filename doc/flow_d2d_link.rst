@@ -291,7 +291,7 @@ the inner copy's station, up to 40 um from its west edge. Inside, 384 ps at
 833 ps (422 ps at 909 ps) reach from the pin to the register, which covers an
 input buffer and 40 um of M6 with room.
 
-Flat timing of the release 2.2 run (``runs/release_2.2.rst``, at 833 ps)
+Flat timing of the release 2.3 run (``runs/release_2.3.rst``, at 833 ps)
 gives each copy's worst figure outside the partition, in ps in ``func``,
 against the budgets of both modes. Columns 0 to 3 are ``u_link0`` to
 ``u_link3``. The table is written by ``scripts/budget_table.py`` from that
@@ -301,23 +301,23 @@ run's flat timing logs. In ``shift`` every figure stays under 2.2 ns against
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
-``hub_*``           inp 422  3000  263  210  247  255  116  102  115  116
-``hub_*``           out 422  3000  317  297  354  325  153  150  182  153
-``ftin_*``          inp 422  3000  -    246  226  -    -    122  117  -
-``ftin_*``          out 422  3000  -    225  297  -    -    113  144  -
-``ftout_*``         inp 422  3000  -    246  254  -    -    132  131  -
-``ftout_*``         out 422  3000  -    304  297  -    -    159  160  -
-``tx_*``            out 430  3000  399  407  406  407  384  384  385  385
-``rx_*``            inp 490  3000  450  442  443  443  427  427  426  426
-``rst_n``           inp 300  3000  177  123  144  171  87   63   68   84
-``cfg_link_enable`` inp 450  3000  255  268  238  303  147  142  121  157
-``scan_in*``        inp 500  3000  270  479  480  276  122  471  469  130
-``scan_out*``       out 450  3000  210  367  359  211  104  178  178  103
+``hub_*``           inp 422  3000  262  206  236  255  114  101  111  116
+``hub_*``           out 422  3000  319  291  357  325  155  147  183  153
+``ftin_*``          inp 422  3000  -    246  224  -    -    122  117  -
+``ftin_*``          out 422  3000  -    230  300  -    -    111  145  -
+``ftout_*``         inp 422  3000  -    247  254  -    -    133  131  -
+``ftout_*``         out 422  3000  -    303  297  -    -    158  160  -
+``tx_*``            out 430  3000  400  406  406  406  386  383  386  385
+``rx_*``            inp 490  3000  450  443  444  444  425  428  426  426
+``rst_n``           inp 300  3000  183  123  147  171  90   64   69   84
+``cfg_link_enable`` inp 450  3000  258  272  247  313  148  141  126  161
+``scan_in*``        inp 500  3000  286  480  480  268  129  471  469  126
+``scan_out*``       out 450  3000  208  376  367  205  103  182  182  98
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 
 Every bundle holds in all four placements. The tightest are the inner
-copies' scan inputs (480 ps against 500, 480.0 ps in the log) and the
-transmit outputs (407 ps against 430). The receive inputs need at most
+copies' scan inputs (480 ps against 500, 480.3 ps in the log) and the
+transmit outputs (406 ps against 430). The receive inputs need at most
 450 ps against 490. A dash marks a bundle that no
 path uses in that copy: the outer copies' feedthrough is tied off. The
 1.1 GHz grade's budgets (460 ps on the bus ports, 520 ps on the receive

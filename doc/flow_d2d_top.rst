@@ -319,6 +319,17 @@ since every read data bit reaches both walls and each corridor holds two
 sets of 256 launch registers beside an outer SRAM's pin edge. Detailed
 routing closes with no violations.
 
+Since release 2.3 global routing gets the partition's reserve on each layer
+instead of the platform's 0.25 (``global_route_layers.tcl``: M2 0.20, M3
+0.12, M4 0.05, M5 0.12, M6 0.10, and M7 0.12 like the other vertical layers
+above M2), while placement keeps 0.25. Every edge that 0.25 left over had
+free tracks, one track over on each, and the router's rounds end at that
+point (trials B52 to B76). With the new reserves global routing ends with
+no overflow at the first route and after every repair of the stage, in the
+release run and in two more placement draws (``runs/d2d_top_route.rst``,
+"Release 2.3: the router's reserves"). Detailed routing then has less room
+to mend, and still closes with no violation in as many passes as before.
+
 The layout tool's repair buffers nets into and over hardened blocks against
 crosstalk by default, which sign-off does not ask for. On this top it added
 4,135 buffers at global routing, most of them on the bus wires and about 114
@@ -336,7 +347,11 @@ window there was only about 15 ps wide, because the AHB-Lite inputs reached
 the SRAM through a few gates. Now that its pins come from registers, the
 step only adds hold margin there (``runs/d2d_top_map.rst``). If setup, hold,
 slew or capacitance then misses
-anywhere, it repairs them, places the new cells, routes the nets of every cell that was added, moved or resized
+anywhere, it repairs them (setup to a margin of 5 ps, hold to 8 ps at the
+ends under it; the hold repair spends no setup under 5 ps, since the new
+route of its nets moves setup by a picosecond or so and with 0 an AHB-Lite
+read data register ended at -0.5 ps at sign-off, ``runs/d2d_top_route.rst``,
+"Release 2.3"), places the new cells, routes the nets of every cell that was added, moved or resized
 again from new guides, fills and writes the database that finishing reads.
 When nothing misses it copies the routed database unchanged, because
 extraction drops the router's patches and a database written after it would

@@ -130,7 +130,7 @@ in a checkerboard of VDD and VSS at 36 um pitch, so that each rail has a
 bump about every 51 um, 15 a rail over the block. They are modelled as
 sources on the M9 straps under each pad. The block's drop limit of 2.5% per
 rail is split into 0.4% inside a partition and 2.1% at the top. The release
-2.2 run, at 833 ps, reads 0.36% (VDD) and 0.35% (VSS) in the partition and
+2.3 run, at 833 ps, reads 0.36% (VDD) and 0.35% (VSS) in the partition and
 1.92% and 1.89% at the top, 2.28% and 2.24% together (release 2.0: 0.33%
 and 0.40% in the partition, 1.93% and 1.87% at the top); at
 909 ps the power, and with it the drop, is lower (release 1.2 read 2.16% and
@@ -138,7 +138,7 @@ and 0.40% in the partition, 1.93% and 1.87% at the top); at
 specification's SRAM powers at full rate (1.2 mW a 64x64 register file, 4 mW
 a 64x256 and 2 mW the 256x34) and their Liberty views' power, on
 typical-only SRAM views, and on the activity of the testbench's sustained
-workload (278.4 mW in all at 833 ps in release 2.2, 259.0 mW at 909 ps in release 1.2). If the chip's bump arrangement differs, the drop analysis must be run again. At the 130 um
+workload (278.4 mW in all at 833 ps in release 2.3, 259.0 mW at 909 ps in release 1.2). If the chip's bump arrangement differs, the drop analysis must be run again. At the 130 um
 bump pitch reported for a 7 nm die in *Zen 2: CCX size and packaging*
 (section "Packaging"), the block would get only about one bump a rail, and
 the figures would not hold.
@@ -259,9 +259,9 @@ Timing at the ports
 
 The delivered SDC holds the specification's budgets, counted from the mean
 clock arrival at the block's registers. The clock reaches that mean
-471 ps, 335 ps and 256 ps after ``clk``'s pin at SS, TT and FF (the
-release 2.2 views, ``d2d_top_CORNER.clock``; release 2.1's were 434, 305
-and 230 ps), which is the insertion delay
+472 ps, 335 ps and 257 ps after ``clk``'s pin at SS, TT and FF (the
+release 2.3 views, ``d2d_top_CORNER.clock``; release 2.2's were 471, 335
+and 256 ps, release 2.1's 434, 305 and 230 ps), which is the insertion delay
 that the chip's tree must allow for. The block is closed at 833 ps (the
 1.2 GHz grade) and serves the 1.1 GHz grade at 909 ps as the same GDS and
 views; the budgets below are the same in both grades.
@@ -295,18 +295,18 @@ fabric, AHB-Lite, resets,       ``BUFx2`` and larger    the hub's logic or its
 =============================== ======================= =======================
 
 Inside, the partitions' ports meet one set of budgets in all four
-placements. Flat timing of the release 2.2 run at SS and 833 ps needs,
+placements. Flat timing of the release 2.3 run at SS and 833 ps needs,
 outside each partition, at most:
 
 =============== ======== ======== ======== ======== ========
 bundle          budget   u_link0  u_link1  u_link2  u_link3
 =============== ======== ======== ======== ======== ========
-``tx_*``        430 ps   399.5 ps 407.3 ps 406.3 ps 406.7 ps
-``rx_*``        490 ps   450.0 ps 442.2 ps 443.1 ps 442.6 ps
-``scan_in``     500 ps   270.0 ps 479.2 ps 480.0 ps 276.4 ps
+``tx_*``        430 ps   400.1 ps 406.1 ps 406.2 ps 406.3 ps
+``rx_*``        490 ps   449.5 ps 443.4 ps 444.3 ps 444.1 ps
+``scan_in``     500 ps   286.3 ps 480.3 ps 480.0 ps 267.5 ps
 =============== ======== ======== ======== ======== ========
 
-The inner copies' scan inputs come within 20.0 ps of their budget. The
+The inner copies' scan inputs come within 19.7 ps of their budget. The
 receive budget is 490 ps in the 1.2 GHz grade and 520 ps in the 1.1 GHz
 grade; the partition meets the tighter one, so the same layout holds both.
 

@@ -85,10 +85,14 @@ release21_link,d2d_link,signoff,4.7,0.0,9.7,2,0,6901,97ebcf5,release 2.1 at 833 
 release21_top,d2d_top,signoff,20.4,0.0,7.2,23,0,37715,97ebcf5,release 2.1 at 833 ps: SIGNOFF PASS; every own check passes; global routing 23 tracks short at the first route and 20 at the end of the stage; flat +21.5 ps setup and +7.2 ps hold; 909 ps timing run passes
 overflow_trial_A49,d2d_link,signoff,7.0,0.0,9.6,1,,6901,2a82003,overflow trial (runs/d2d_link_route.rst): release 2.1's layout with no non-default rule on the clock tree; global routing 1 track short at the first route and none at the end of the stage; drop 0.36/0.35%
 overflow_trial_A58,d2d_link,signoff,12.6,0.0,9.0,0,,6901,2a82003,overflow trial: A49 with global routing without slack weights; no overflow at the first route or the end of the stage; drop 0.36/0.35%; the flow taken for release 2.2
-overflow_trial_B38,d2d_top,signoff,13.0,0.0,8.5,10,,37715,2a82003,overflow trial (runs/d2d_top_route.rst): M6 pairs 1 and 4 cut over the SRAM row on partition A49; first route 10, end 7; other draws 26/13 and 23/18; not taken
-overflow_trial_B48,d2d_top,signoff,1.3,0.0,7.6,15,,37715,2a82003,overflow trial: release 2.1's top flow on partition A58; first route 15, end 11; another draw 17/7; the top of release 2.2
+overflow_trial_B38,d2d_top,signoff,13.0,0.0,8.5,10,,37715,2a82003,overflow trial (runs/d2d_top_route.rst): M6 pairs 1 and 4 cut over the SRAM row on partition A49; first route 10 and end 7; other draws 26/13 and 23/18; not taken
+overflow_trial_B48,d2d_top,signoff,1.3,0.0,7.6,15,,37715,2a82003,overflow trial: release 2.1's top flow on partition A58; first route 15 and end 11; another draw 17/7; the top of release 2.2
 release22_link,d2d_link,signoff,12.6,0.0,9.0,0,0,6901,c0b1a07,release 2.2 at 833 ps: SIGNOFF PASS; no global-route overflow at the first route or the end of the stage; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
 release22_top,d2d_top,signoff,1.3,0.0,7.6,15,0,37715,c0b1a07,release 2.2 at 833 ps: SIGNOFF PASS; every own check passes; global routing 15 tracks short at the first route and 11 at the end of the stage; flat +3.8 ps setup and +4.8 ps hold; 909 ps timing run passes
 overflow_trial_B53,d2d_top,grt,,,,31,,,2c66e07,overflow trial (runs/d2d_top_route.rst): write buffer SRAMs in two columns beside the walls 9 um from them; first route 31 and end 31; not taken
 overflow_trial_B57,d2d_top,grt,,,,29,,,2c66e07,overflow trial: the outer buses' launch registers in regions above the SRAM row; first route 29 and end 29; not taken
 overflow_trial_B65,d2d_top,grt,,,,39,,,2c66e07,overflow trial: SRAMs in two columns back to back in the middle with the map SRAM between them; first route 39 and end 7; other draws 20/14 and 9/7; not taken
+overflow_trial_B77,d2d_top,grt,,,,0,,,61bddf3,overflow trial (runs/d2d_top_route.rst): the partition's reserves in the top's global routing with 0.12 on M7; first route 0 and end 0; seeds 2 and 3 also 0 and 0; taken in release 2.3
+overflow_trial_B81,d2d_top,signoff,-0.5,,7.9,0,0,37715,61bddf3,B77 through detailed routing and the ECO with a setup margin of 0: sign-off setup -0.5 ps on ahb_haddr[5] into ahb_hrdata[4] after a hold cell; with the ECO's setup margin of 5 ps +6.3 ps setup and +5.3 ps hold (slack; routing; power and drop checks only)
+release23_link,d2d_link,signoff,12.6,0.0,9.0,0,0,6901,d91534d,release 2.3 at 833 ps: SIGNOFF PASS; the partition of release 2.2 (same netlist and DEF); no global-route overflow; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
+release23_top,d2d_top,signoff,6.3,0.0,5.3,0,0,37715,d91534d,release 2.3 at 833 ps: SIGNOFF PASS; every own check passes; no global-route overflow at the first route or the end of the stage; flat +7.7 ps setup and +2.3 ps hold; 909 ps timing run passes
