@@ -29,8 +29,9 @@ The release run was one ``make signoff THREADS=4`` of ``d91534d`` in a fresh
 clone with an empty ``build/``: both levels from the RTL to GDS at 833 ps,
 the sign-off command on each, the project's own checks and ``make
 timing-1.1``. It took 64 minutes on 15 cores. A first release run of
-``117e0c7`` (the reserves alone) was stopped before its top sign-off, when
-the same layout in a trial had missed setup by 0.5 ps; it is not a release.
+``117e0c7`` (the reserves alone) was stopped during the partition's
+sign-off, before the top was built, when the same top layout in a trial had
+missed setup by 0.5 ps at sign-off; it is not a release.
 
 Sign-off at 833 ps
 ------------------
