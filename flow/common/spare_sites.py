@@ -28,10 +28,6 @@ def merge_rows(rows):
     return segments
 
 
-def overlaps(box, other):
-    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placement", help="JSON written by spares.tcl")
@@ -42,9 +38,27 @@ def main():
         data = json.load(handle)
     width = data["group_width"]
     radius = data["radius"]
-    keepouts = [tuple(box) for box in data["keepouts"]]
-    row_step = data.get("row_step", 8)
-    x_step = data.get("x_step", 2.0)
+    row_step = data.get("row_step", 2)
+    x_step = data.get("x_step", 1.0)
+    # Keep-outs, on a 1 um raster. The soft ones (the margin around the
+    # SRAMs' pins, the edges where a block's wires come in) give way where
+    # a group there reaches many more cells than elsewhere.
+    def raster(boxes):
+        cells = set()
+        for x1, y1, x2, y2 in boxes:
+            for i in range(int(math.floor(x1)), int(math.ceil(x2))):
+                for j in range(int(math.floor(y1)), int(math.ceil(y2))):
+                    cells.add((i, j))
+        return cells
+
+    margin = data.get("pin_margin", 0.0)
+    hard = raster(data["keepouts"])
+    soft = raster(data.get("soft_keepouts", []) +
+                  [(x1 - margin, y1 - margin, x2 + margin, y2 + margin) for x1, y1, x2, y2 in data.get("pins", [])])
+
+    def clear(blocked, x1, y1, x2, y2):
+        return not any((i, j) in blocked for i in range(int(math.floor(x1)), int(math.ceil(x2)))
+                       for j in range(int(math.floor(y1)), int(math.ceil(y2))))
 
     # Cells in rows too short for a group (a plain channel, the die's end
     # margins) are left to the groups nearby, as the spare check allows.
@@ -73,16 +87,25 @@ def main():
                 best = (step, nearest_x, (y1 + y2) / 2, x2 - x1)
         return best[1], best[2], best[3]
 
-    # occupied 1 um bins, and the cell count around each for the tie-break
-    occupied = {}
+    # The bins of the placed cells are to be covered, and every bin of the
+    # open rows (20 um and longer) as well, because repair and the clock
+    # tree later put buffers where global placement left none. The cells
+    # also give the crowding that breaks ties.
+    crowd = {}
     for x, y in data["cells"]:
         x, y, length = legal_place(x, y)
         if length < width:
             continue
         key = (int(math.floor(x)), int(math.floor(y)))
-        occupied[key] = occupied.get(key, 0) + 1
+        crowd[key] = crowd.get(key, 0) + 1
+    occupied = set(crowd)
+    for x1, y1, x2, y2 in segments:
+        if x2 - x1 < data.get("open_row", 20.0):
+            continue
+        for i in range(int(math.floor(x1)), int(math.ceil(x2))):
+            occupied.add((i, int(math.floor((y1 + y2) / 2))))
     if not occupied:
-        print("spare_sites: no cells", file=sys.stderr)
+        print("spare_sites: no rows", file=sys.stderr)
         return 1
 
     # candidates: whole groups on rows long enough, clear of the keep-outs
@@ -93,10 +116,9 @@ def main():
             continue
         steps = int((x2 - x1 - width) // x_step)
         for x in [x1 + index * x_step for index in range(steps + 1)] + [x2 - width]:
-            footprint = (x, y1, x + width, y2)
-            if any(overlaps(footprint, box) for box in keepouts):
+            if not clear(hard, x, y1, x + width, y2):
                 continue
-            candidates.append((x, y1, x + width / 2, (y1 + y2) / 2))
+            candidates.append((x, y1, x + width / 2, (y1 + y2) / 2, clear(soft, x, y1, x + width, y2)))
     if not candidates:
         print("spare_sites: no room for a group", file=sys.stderr)
         return 1
@@ -111,34 +133,49 @@ def main():
 
     def crowding(candidate):
         cx, cy = int(math.floor(candidate[2])), int(math.floor(candidate[3]))
-        return sum(occupied.get((cx + dx, cy + dy), 0) for dx in range(-3, 4) for dy in range(-3, 4))
+        return sum(crowd.get((cx + dx, cy + dy), 0) for dx in range(-3, 4) for dy in range(-3, 4))
 
-    # greedy cover of the occupied bins, the emptier place first among equals
+    # Greedy cover of the bins, the emptier place first among equals. A
+    # place in a soft keep-out counts a quarter of the bins that it covers.
+    def gain(index, bins):
+        return len(bins) if candidates[index][4] else len(bins) / 4
+
     uncovered = set(occupied)
-    heap = [(-len(covered_bins(candidate)), crowding(candidate), index)
+    chosen = []
+    heap = [(-gain(index, covered_bins(candidate)), crowding(candidate), index)
             for index, candidate in enumerate(candidates)]
     heapq.heapify(heap)
-    chosen = []
     while uncovered and heap:
-        gain, crowd, index = heapq.heappop(heap)
-        fresh = sum(1 for key in covered_bins(candidates[index]) if key in uncovered)
+        _, crowd_count, index = heapq.heappop(heap)
+        fresh = gain(index, [key for key in covered_bins(candidates[index]) if key in uncovered])
         if fresh == 0:
             continue
         if heap and -fresh > heap[0][0]:
-            heapq.heappush(heap, (-fresh, crowd, index))
+            heapq.heappush(heap, (-fresh, crowd_count, index))
             continue
         chosen.append(index)
         uncovered.difference_update(covered_bins(candidates[index]))
+    # groups whose bins all lie within reach of others are dropped, the
+    # last chosen first
+    reached = {}
+    for index in chosen:
+        for key in covered_bins(candidates[index]):
+            reached[key] = reached.get(key, 0) + 1
+    for index in reversed(list(chosen)):
+        bins = covered_bins(candidates[index])
+        if all(reached[key] > 1 for key in bins):
+            chosen.remove(index)
+            for key in bins:
+                reached[key] -= 1
+
     if uncovered:
-        print(f"spare_sites: {len(uncovered)} occupied bins out of reach, such as "
-              f"{sorted(uncovered)[:8]}", file=sys.stderr)
-        return 1
+        print(f"spare_sites: {len(uncovered)} row bins out of reach, such as {sorted(uncovered)[:8]}")
 
     # more groups up to the count, each as far as can be from the others
     def distance(first, second):
         return abs(first[2] - second[2]) + abs(first[3] - second[3])
 
-    useful = [index for index, candidate in enumerate(candidates) if covered_bins(candidate)]
+    useful = [index for index, candidate in enumerate(candidates) if candidate[4] and covered_bins(candidate)]
     while len(chosen) < data["min_groups"]:
         best = max(useful, key=lambda index: (min(distance(candidates[index], candidates[other])
                                                    for other in chosen), -index))

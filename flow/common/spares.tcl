@@ -29,6 +29,9 @@ set spare_low_pins {nor2_a {A B} nor2_b {A B} inv_a A inv_b A xor2 {A B} buf A d
 if {![info exists ::spare_radius]} {
   set ::spare_radius 15.0
 }
+if {![info exists ::spare_pin_margin]} {
+  set ::spare_pin_margin 2.0
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -67,6 +70,28 @@ set keepouts {}
 foreach box $::spare_keepouts {
   lappend keepouts "\[[join $box {, }]\]"
 }
+set soft_keepouts {}
+foreach box $::spare_soft_keepouts {
+  lappend soft_keepouts "\[[join $box {, }]\]"
+}
+
+# Routes converge on the SRAMs' signal pins, so the groups keep
+# ::spare_pin_margin um from them.
+set pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend pins [format {[%.3f, %.3f, %.3f, %.3f]} [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
 
 set work_dir $::env(RESULTS_DIR)
 set placement_file [file join $work_dir spare_placement.json]
@@ -74,6 +99,8 @@ set sites_file [file join $work_dir spare_sites.txt]
 set handle [open $placement_file w]
 puts $handle "{\"group_width\": [expr {$group_width / double($dbu)}], \"radius\": $::spare_radius,"
 puts $handle " \"min_groups\": $::spare_min_groups, \"keepouts\": \[[join $keepouts {, }]\],"
+puts $handle " \"pin_margin\": $::spare_pin_margin, \"pins\": \[[join $pins {, }]\],"
+puts $handle " \"soft_keepouts\": \[[join $soft_keepouts {, }]\],"
 puts $handle " \"rows\": \[[join $rows {, }]\],"
 puts $handle " \"cells\": \[[join $cells {, }]\]}"
 close $handle
