@@ -88,7 +88,7 @@ signoff-d2d_top:
 
 signoff-checks:
 	status=0; \
-	for check in scan-shift reset-sim check-targets top-flat top-bus-plan check-views latency-netlist map-latency; do \
+	for check in scan-shift reset-sim check-targets check-spares top-flat top-bus-plan check-views latency-netlist map-latency; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -13,6 +13,8 @@ BUFFERS = ("BUF", "HB")
 # CKINVDC is the kit's clock inverter; timing repair also puts it on data nets
 INVERTERS = ("INV", "CKINV")
 UNSCANNED = ("DFF", "DHL", "DLL", "ASYNC")
+SPARE_FLOP = re.compile(r"spare_\d\d_dff")
+SPARE_REASON = "spare flip-flops for metal-only ECOs, D tied, outputs open, kept out of the chains"
 PERIOD_NS = 10.0
 EXTRA_CYCLES = 200
 
@@ -113,18 +115,41 @@ class Tracer:
         self.segments[key] = (length, inverted, what)
         return self.segments[key]
 
-    def flop_counts(self, module):
-        """Scan and other flops of a module, blocks included."""
-        scan = other = 0
-        for master, _, _ in module.instances:
+    def spare_fault(self, module, name, pins):
+        """Why a flop named as a spare is not one, or None."""
+        sink_map = self.sinks(module)
+        for bit in pins.get("D", []):
+            if not bit.startswith("1'b") and not any(master.startswith("TIE")
+                                                     for master, _, _, _ in sink_map.get(module.find(bit), [])):
+                return "its D is not on a tie cell"
+        for pin, bits in pins.items():
+            if pin in ("D", "CLK"):
+                continue
+            for bit in bits:
+                net = module.find(bit)
+                if net in module.outputs or any(entry[1] != name for entry in sink_map.get(net, [])):
+                    return f"its {pin} drives a load"
+        return None
+
+    def flop_counts(self, module, path=""):
+        """Scan flops, spare flops and other flops of a module, blocks included."""
+        scan, spares, others = 0, [], []
+        for master, name, pins in module.instances:
             if master in self.modules:
-                inner_scan, inner_other = self.flop_counts(self.modules[master])
-                scan, other = scan + inner_scan, other + inner_other
+                inner_scan, inner_spares, inner_others = self.flop_counts(self.modules[master], f"{path}{name}/")
+                scan += inner_scan
+                spares += inner_spares
+                others += inner_others
             elif master.startswith("SDF"):
                 scan += 1
             elif master.startswith(UNSCANNED):
-                other += 1
-        return scan, other
+                spare = master.startswith("DFF") and SPARE_FLOP.fullmatch(name)
+                fault = self.spare_fault(module, name, pins) if spare else "no scan"
+                if fault:
+                    others.append((path + name, fault))
+                else:
+                    spares.append(path + name)
+        return scan, spares, others
 
 
 def prepare(args):
@@ -150,11 +175,17 @@ def prepare(args):
     if chains != args.chains:
         failures.append(f"{chains} chains, expected {args.chains}")
 
-    scan, other = tracer.flop_counts(top)
+    scan, spares, others = tracer.flop_counts(top)
     traced = sum(entry[0] for entry in lengths if entry)
-    print(f"scan flops: {scan}, on the traced chains: {traced}, flops without scan: {other}")
-    if other:
-        failures.append(f"{other} flops are not scan flops")
+    print(f"scan flops: {scan}, on the traced chains: {traced}, flops without scan: {len(others)}")
+    if spares:
+        shown = ", ".join(spares[:8]) + (f" and {len(spares) - 8} more" if len(spares) > 8 else "")
+        print(f"spare flops left out: {len(spares)}, {SPARE_REASON}: {shown}")
+    for name, fault in others:
+        if fault != "no scan":
+            print(f"{name} is named as a spare flop, but {fault}")
+    if others:
+        failures.append(f"{len(others)} flops are not scan flops, first {others[0][0]}")
     if traced != scan and not failures:
         failures.append(f"{scan - traced} scan flops are on no chain")
 
@@ -176,6 +207,8 @@ def prepare(args):
     with open(os.path.join(args.out, "chains.txt"), "w") as record:
         for entry in lengths:
             record.write(f"{entry[0]} {entry[1]}\n" if entry else "broken\n")
+    with open(os.path.join(args.out, "trace_failures.txt"), "w") as record:
+        record.writelines(f"{failure}\n" for failure in failures)
     for failure in failures:
         print(f"FAIL: {failure}")
     return 1 if failures else 0
@@ -231,7 +264,7 @@ endmodule
 
 
 def judge(args):
-    for name in ("chains.txt", "pattern.mem"):
+    for name in ("chains.txt", "pattern.mem", "trace_failures.txt"):
         if not os.path.isfile(os.path.join(args.out, name)):
             print(f"FAIL: no {name} in {args.out}, the bench was not written")
             print("scan shift: FAIL")
@@ -255,7 +288,9 @@ def judge(args):
                 outputs[int(match.group(1))] = match.group(2).lower()
             elif line.strip() == "SHIFT DONE":
                 done = True
-    failures = []
+    # the trace's failures stand, whatever the simulation shows
+    with open(os.path.join(args.out, "trace_failures.txt")) as record:
+        failures = [f"trace: {line.strip()}" for line in record if line.strip()]
     if not done or len(outputs) != len(patterns):
         failures.append(f"the simulation ended after {len(outputs)} of {len(patterns)} cycles")
     count = len(chains)

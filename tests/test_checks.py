@@ -81,6 +81,21 @@ class ScanShift(unittest.TestCase):
         self.assertIn("chain 1: 2 flops, not inverting", result.stdout)
         self.assertIn("scan shift: PASS", result.stdout)
 
+    def test_spare_flop_left_out_passes(self):
+        result = self.run_case("scan_pair_spare.v")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("flops without scan: 0", result.stdout)
+        self.assertIn("spare flops left out: 1, spare flip-flops for metal-only ECOs, D tied, outputs open, "
+                      "kept out of the chains: spare_00_dff", result.stdout)
+        self.assertIn("scan shift: PASS", result.stdout)
+
+    def test_plain_flop_fails(self):
+        result = self.run_case("scan_pair_plain_flop.v")
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("spare flops left out: 1,", result.stdout)
+        self.assertIn("spare_01_dff is named as a spare flop, but its D is not on a tie cell", result.stdout)
+        self.assertIn("FAIL: 2 flops are not scan flops, first c0_reg", result.stdout)
+
     def test_cut_chain_fails(self):
         result = self.run_case("scan_pair_cut.v")
         self.assertNotEqual(result.returncode, 0, result.stdout)
