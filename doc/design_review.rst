@@ -246,3 +246,170 @@ to T4, which are fixed in the documents.
      - The integration notes (section "Scan") say that software writes the
        map again after a scan test.
      - none; a documented limitation
+
+Reading of the documents against release 2.3
+--------------------------------------------
+
+After release 2.3 (commit ``d91534d``) we read *Barberton-D2D plan*,
+*Barberton-D2D interface*, *Barberton-D2D integration notes*, *Link
+partition floorplan and flow* and *d2d_top layout flow* whole, and held
+their figures, settings, counts, budgets, layers, cell choices, clock and
+scan facts and check lists to what release 2.3 is: its run record, the
+README's targets, the sign-off record and the runs table, the flow and tool
+settings, the constraints, the RTL and the sign-off configurations. Two
+faults were known before the reading (D1 and D2), and the other rows are the
+sentences that it changed. A statement that names the earlier release or run
+it belongs to was left as it stands. Only documents changed. The bus plan,
+*Project checks* and *Protocol models* were not part of this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 26 26 24
+
+   * - finding
+     - document, section
+     - what it said
+     - what it says now
+     - checked against
+   * - D1
+     - interface, "Request path"
+     - The ordering filter has 64 counters.
+     - It has 128, and the index is all seven bits of ``fold7``
+       (``FILTER_INDEX_BITS`` = 7).
+     - ``FILTER_ENTRIES`` and ``FILTER_INDEX_BITS`` in ``rtl/d2d_pkg.sv``;
+       plan, "Size at first synthesis"
+   * - D2
+     - plan, "Size at first synthesis"
+     - SLVT cells are barred in synthesis, so the share is 0% at both levels.
+     - Since release 2.0 the partition's synthesis and layout also use SLVT,
+       while the top keeps to RVT and LVT. In release 2.3 SLVT is 12.9% of
+       the partition's placed cells (2,185 of 16,897) and none of the top's.
+       The release's synthesis and placed counts are added.
+     - ``runs/release_2.3.rst`` and ``runs/release_2.0.rst``, ``SYNTH_VT`` in
+       ``tools/flow.mk``, ``ASAP7_USE_VT`` in ``flow/d2d_link/config.mk`` and
+       ``flow/d2d_top/config.mk``, ``tools/top_synth.tcl``
+   * - D3
+     - interface, "Clock, resets and scan"
+     - ``clk`` is a 1.1 GHz clock.
+     - ``clk`` runs at 833 ps or 909 ps.
+     - ``flow/grade.mk``, both SDC files
+   * - D4
+     - plan, opening
+     - The block is built at 1.1 GHz, with about 102,000 placed cells.
+     - One layout serves the 1.1 GHz and 1.2 GHz grades, and about 90,000
+       cells are placed against the estimate of 102,000.
+     - ``README.rst``, the cell count of ``runs/release_2.3.rst``
+   * - D5
+     - plan, "Ordering and the filter"
+     - We plan 64 entries and accept 32 to 128 after trial synthesis.
+     - The specification plans 64 and accepts 32 to 128, and the design has
+       128, so the index is all seven bits of ``fold7``.
+     - ``rtl/d2d_pkg.sv``
+   * - D6
+     - plan, "Floorplan, first cut"
+     - The 300 port buffers of a link are ``BUFx2``, about 22 um2 or 13% of
+       the strip below a partition.
+     - The transmit ports have ``BUFx4f`` in LVT and the receive ports mostly
+       ``BUFx2``, about 33 um2 or 20%.
+     - ``flow/d2d_top/port_buffers.tcl``, the kit's cell sizes
+   * - D7
+     - plan, "Floorplan, first cut"
+     - The replay SRAM sits beside the link pins at the south edge.
+     - It sits in the north-west corner, with the packer above the transmit
+       register at the south edge.
+     - ``flow/d2d_link/macro_place.tcl``
+   * - D8
+     - plan, "Pins"
+     - The link port spans about 43 um at three tracks.
+     - It spans about 29 um at two tracks.
+     - ``flow/d2d_link/pins.tcl``
+   * - D9
+     - plan, "Pins"
+     - All 430 north pins of the top stand at the centre, 17 of them for
+       scan.
+     - The eight scan inputs stand over the inner partitions' scan inputs,
+       and the other 422 at the centre.
+     - ``flow/d2d_top/pins.tcl``
+   * - D10
+     - plan, "Power"
+     - The 400 x 102 um block has about 16 bumps a rail, and the SRAMs draw
+       about 1.3 W/mm2.
+     - The 364.7 x 103.4 um block has 15 bumps a rail in three rows of ten,
+       and the SRAMs draw about 1.4 W/mm2.
+     - ``flow/d2d_top/bump_sources.py``, ``signoff/d2d_top.bumps.toml``,
+       ``DIE_SIZE`` in ``flow/d2d_top/config.mk``
+   * - D11
+     - plan, "Verification"
+     - CI runs lock, design and bench with mutants.
+     - CI runs them with coverage and mutants.
+     - the ``ci-function`` target of the ``Makefile``, ``README.rst``
+   * - D12
+     - integration notes, "Clock"
+     - Release 2.0 is closed at 833 ps.
+     - Release 2.3, like every release since 2.0, is closed at 833 ps.
+     - ``runs/release_2.3.rst``
+   * - D13
+     - integration notes, "Views"
+     - The views are written into ``build/handoff``.
+     - They are written into ``build/GRADE/handoff``.
+     - ``tools/handoff.mk``, ``flow/grade.mk``
+   * - D14
+     - partition flow, "Sizing the outline"
+     - The latest RTL (11,981 cells) starts at 55.9%.
+     - Release 2.3 (11,883 cells, 2,112 um2) starts at 56.1%.
+     - the utilization check of ``runs/release_2.3.rst``
+   * - D15
+     - partition flow, "Power grid, taps and scan"
+     - The final grid leaves 0.1 mV of the share at the queue SRAMs.
+     - That was the grid of release 1.2 at 909 ps. Release 2.3 keeps the grid
+       of release 2.1 and reads 0.36% on VDD and 0.35% on VSS.
+     - ``flow/d2d_link/pdn.tcl``, ``runs/release_2.3.rst``
+   * - D16
+     - partition flow, "Sign-off"
+     - Sign-off figures of a layout at 909 ps (+54.3 ps setup, 0.38% drop,
+       54.6 mW), in ``build/signoff``, and a whole run that gives SIGNOFF
+       PASS still to be made.
+     - The release 2.3 figures at 833 ps (+12.6 ps setup, +9.0 ps hold,
+       0.36% and 0.35%, 58.7 mW) and its SIGNOFF PASS, in
+       ``build/GRADE/signoff``.
+     - ``runs/release_2.3.rst``, ``runs/d2d_link_signoff.txt``,
+       ``runs/signoff.csv``, ``Makefile``
+   * - D17
+     - partition flow, "Open items"
+     - A whole sign-off run is still to be made.
+     - Removed.
+     - ``runs/release_2.3.rst``
+   * - D18
+     - top flow, "Floorplan"
+     - Until the outline is frozen, the die follows the partition's LEF.
+     - The outline is frozen. The die's size is fixed in the flow's settings,
+       and the scripts read the partitions' size from their LEF.
+     - ``DIE_SIZE`` in ``flow/d2d_top/config.mk``,
+       ``flow/d2d_top/macros.tcl``
+   * - D19
+     - top flow, "Floorplan"
+     - A link's port buffers take about 26 um2, 16% of the strip.
+     - About 33 um2, most of it the transmit ports' ``BUFx4f``, 21%.
+     - ``flow/d2d_top/port_buffers.tcl``, the kit's cell sizes
+   * - D20
+     - top flow, "Floorplan"
+     - The channel wires are kept from repair after global placement.
+     - They are kept from repair from the floorplan on.
+     - ``PRE_FLOORPLAN_TCL`` and ``PRE_GLOBAL_PLACE_TCL`` in
+       ``flow/d2d_top/config.mk``
+   * - D21
+     - top flow, "Pins"
+     - The receive ports' buffers fit the 520 ps budget.
+     - They fit the 490 ps budget (520 ps is the 1.1 GHz grade's).
+     - ``constraints/d2d_link.sdc``, ``signoff/d2d_link.ports-1.2.toml``
+   * - D22
+     - top flow, "Scan"
+     - 3,523 top-level flops, 440 or 441 a chain, chains of 1,906 to 1,909.
+     - 3,557 flops, 444 or 445 a chain, chains of 1,910 to 1,913.
+     - the registers and scan shift figures of ``runs/release_2.3.rst``,
+       ``runs/release_2.0.rst``
+   * - D23
+     - top flow, "Flat timing and the bus plan"
+     - Flat timing takes the budgets from ``signoff/d2d_link.toml``.
+     - It takes them from ``signoff/d2d_link.ports-GRADE.toml``.
+     - the ``--budgets`` default of ``scripts/flat_timing.py``

@@ -49,7 +49,7 @@ core for 56%: 2,069 / 0.56 + 2,961          6,656 um2
 core height, three queue SRAMs stacked      91.8 um (84.16 um of SRAMs)
 core width, rounded up to the grid          73.224 um
 utilization of that core                    55.0%
-the same with the latest RTL (11,981 cells) 55.9%
+the same in release 2.3 (11,883 cells)      56.1% (2,112 um2 of cells)
 =========================================== =====================================
 
 The height is set by the queue columns: three SRAMs 28.08 um apart take
@@ -180,9 +180,9 @@ clock buffers on a strap
 The worst cell drops sat in rows beside an SRAM edge, at a clock buffer. A
 pair every 0.72 um over the replay SRAM as well took so many M5 tracks from
 the wires that cross it north to south that global routing failed with 716
-tracks of overflow. The final grid leaves 0.1 mV of the share at the queue
-SRAMs (2.42 mV on VSS), so any growth in their current or a wider pitch will
-show there first.
+tracks of overflow. The grid of release 1.2 left 0.1 mV of the share at the
+queue SRAMs at 909 ps (2.42 mV on VSS), so any growth in their current or a
+wider pitch would show there first.
 
 That growth came with the 1.2 GHz grade: the SRAMs draw more power at the
 faster clock, and at 833 ps the grid above dropped 0.413% on VSS at
@@ -200,6 +200,7 @@ the SRAMs are empty cells, as in the top's GDS. The runs are in
 the centre line, widens the replay SRAM's pitch and adds the two core pairs
 beside and between the columns; in its trial the drop was 0.36% on VDD (at
 the replay SRAM) and 0.35% on VSS, and global routing ended 2 tracks short.
+Release 2.3 keeps that grid, and its sign-off reads the same 0.36% and 0.35%.
 
 Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um in each row and at both ends
 of every row piece, also in the narrow pieces beside the SRAMs, so no cell is
@@ -466,30 +467,22 @@ Sign-off
 --------
 
 ``make signoff-d2d_link`` rebuilds the layout and the views and runs the
-whole sign-off into ``build/signoff/d2d_link``. The figures of the final
-layout at sign-off are these:
+whole sign-off into ``build/GRADE/signoff/d2d_link``. The release 2.3 run at
+833 ps gave SIGNOFF PASS with 29 checks passed, and these figures:
 
 =================================== ==================
 figure                              value
 =================================== ==================
-worst setup slack                   +54.3 ps
-worst hold slack                    +11.2 ps
-clock latency, skew                 306 ps, 33 ps
-skew of the port registers          17 ps
-clock slew at the registers, TT     29 ps
-static drop, worst rail             0.38% (2.42 mV)
-power, workload at SS               54.6 mW, 50.6 mW of it in the SRAMs
-wire length                         183,000 um on M2 to M6
-cell area, without fill and taps    2,442 um2, 17,135 cells
-router violations, DRC              0, none beyond a stock block's
+worst setup slack                   +12.6 ps
+worst hold slack                    +9.0 ps
+mean clock arrival at SS, skew      294.4 ps, 50.8 ps
+skew of the port registers          32.2 ps
+static drop, VDD and VSS            0.36% and 0.35%
+power, workload at SS               58.7 mW
+wire length                         183,916 um on M2 to M6
+cell area, cells placed             2,419.7 um2, 16,897 cells
+router violations, DRC, LVS         0, clean, clean
 =================================== ==================
-
-In the last whole run every check passed except one item of ``gatesim``,
-which asked for the removal of a pending row that no longer had a failure
-under it (the gate-level runs from the all-ones start had failed on the hub's
-``no_overrun`` assertion until the hub's RTL changed). The row is gone, so
-the next whole run is expected to give SIGNOFF PASS, but that run has not
-been made.
 
 Open items
 ----------
@@ -502,7 +495,6 @@ Open items
   transmit register, so the CRC tree must reach both the south strip and the
   replay SRAM's pins in one cycle. Writing the SRAM from the transmit register
   a cycle later would take that path away.
-* A whole sign-off run without the removed pending row is still to be made.
 * Figures that rest on the SRAM models, timing and drop alike, are estimates,
   because the fakeram views are typical only and the drop analysis puts each
   SRAM's current at its centre.

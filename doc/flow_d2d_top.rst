@@ -40,15 +40,17 @@ north channel    (0, 95.184)             364.716 x 8.226
 south strip      (0, 0)                  364.716 x 2.304
 ================ ======================= ======================= ===========
 
-Until the outline is frozen, the die follows the partition's LEF, and the
-scripts read every size from the LEFs. The figures here are for the
-partition's early abstract of 74.304 x 92.88 um.
+The outline is frozen at these figures (*Barberton-D2D plan*, section "RTL
+freeze and the frozen outline"). The die's size stands fixed in the flow's
+settings, and the scripts read the partitions' size from their LEF and give
+the hub what is left between them.
 
 =========================== ====================================================
 quantity                    derivation
 =========================== ====================================================
 strip                       eight rows of 0.27 um hold the 300 port buffers of a
-                            link (about 26 um2) in 8 x 74.3 um, 16% full. The
+                            link (about 33 um2, most of it the transmit ports'
+                            ``BUFx4f``) in 8 x 74.3 um, 21% full. The
                             partitions stand at y = 2.304 um, the first multiple
                             of 0.192 um above the rows, so that their M4 pins
                             (0.048 um pitch) and M6 pins (0.064 um pitch) lie on
@@ -86,7 +88,7 @@ the die's ends hold the 28 tie cells of their ``ftout_*`` return inputs. With
 the partitions flush with the die those pins lay on the die's edge, which no
 wire could reach (78 router markers in run 1). The 676 wires that cross the
 channels from an inner partition's ``ftout_*`` pins to an outer one's
-``hub_*`` pins are kept from repair after global placement, so that no buffer
+``hub_*`` pins are kept from repair from the floorplan on, so that no buffer
 stands in a channel.
 
 The SRAMs sit with their bottom edges 0.138 um above a rail, on a grid of
@@ -125,7 +127,7 @@ ports                              buffer      why
 fabric, AHB-Lite, resets,          ``BUFx2``   the flow's port buffering; they fan into
 ``scan_en``, ``scan_out[7:0]``                 the hub's logic or leave it from a flop
 ``lnk*_rx_*``, ``scan_in[7:0]``    ``BUFx2``,  the flow's port buffering; each drives one
-                                   some        partition pin 2 um away, and the 520 ps
+                                   some        partition pin 2 um away, and the 490 ps
                                    ``BUFx4``   and 500 ps budgets have room for it
 ``lnk*_tx_*``                      ``BUFx4f``  the partition's own port buffer drives
                                    (LVT)       only this buffer's input; a ``BUFx2`` took
@@ -216,9 +218,9 @@ Scan
 ----
 
 Every top-level flop is swapped for the ``SDFH`` of its drive after the
-floorplan (3,523 flops, the hub's and the reset stages'), with SE on
+floorplan (3,557 flops, the hub's and the reset stages'), with SE on
 ``scan_en``. After global placement they are stitched in at the end of all
-eight chains, 440 or 441 a chain, between the last partition's scan output
+eight chains, 444 or 445 a chain, between the last partition's scan output
 (``u_link0`` for chains 0 to 3, ``u_link3`` for 4 to 7) and the port
 ``scan_out[k]``. So no partition input is rewired, and the hardened blocks
 keep the connections of the RTL. The flops are split by x into eight bands,
@@ -228,7 +230,7 @@ where the wire from the partition arrives along the north channel and the
 scan outputs leave. Buffers that placement put between the partition and the
 port are taken out, and a buffer joins the last flop to the port, because
 that flop's QN also drives the hub's own logic. ``SDFH`` has only a QN
-output, so some chains invert. A chain holds 1,906 to 1,909 flops.
+output, so some chains invert. A chain holds 1,910 to 1,913 flops.
 
 Constraints
 -----------
@@ -397,7 +399,7 @@ the partition's read into every copy by its own path. Each copy's budgets
 count from the mean clock arrival at its own flops. For every bundle of partition ports in every copy it
 takes the worst path to each endpoint and splits it where it crosses the
 partition's edge. The part outside the partition is held to the budget that
-``signoff/d2d_link.toml`` gives the bundle, and every path must meet setup and
+``signoff/d2d_link.ports-GRADE.toml`` gives the bundle, and every path must meet setup and
 hold. ``scripts/check_bus_plan.py`` holds the routed top to the bus plan.
 Both are described with their results in ``runs/d2d_top_route.rst``.
 

@@ -17,8 +17,9 @@ Clock
 ~~~~~
 
 The block has one clock, ``clk``, at half the memory clock: 1.2 GHz (833 ps)
-for DDR5-4800 parts or 1.1 GHz (909 ps) for DDR5-4400. Release 2.0 is closed
-at 833 ps, and the same GDS and views serve both grades. The fabric port, the AHB-Lite master and the link PHYs must all be
+for DDR5-4800 parts or 1.1 GHz (909 ps) for DDR5-4400. Release 2.3, like
+every release since 2.0, is closed at 833 ps, and the same GDS and views serve
+both grades. The fabric port, the AHB-Lite master and the link PHYs must all be
 on this clock, because the block has no clock-domain crossing and no
 synchronizer. The AHB-Lite port in particular is on ``clk`` and not on a
 separate bus clock. The external budgets at the ports are given in the plan,
@@ -188,8 +189,8 @@ Views
 ~~~~~
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/d2d_top/`` and ``build/handoff/d2d_link/`` (``HANDOFF``
-moves the folder), and ``make check-views`` holds them to the layouts and to
+into ``build/GRADE/handoff/d2d_top/`` and ``build/GRADE/handoff/d2d_link/``
+(``HANDOFF`` moves the folder), and ``make check-views`` holds them to the layouts and to
 a fresh timing run of each corner. The chip takes the top's views. The
 partition's are those that the top was built with.
 

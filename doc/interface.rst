@@ -20,7 +20,7 @@ Clock, resets and scan
 ========== ===== ===== ============================================================
 port       dir   width description
 ========== ===== ===== ============================================================
-clk        in    1     1.1 GHz clock, also the link clock
+clk        in    1     clock, 833 ps or 909 ps, also the link clock
 rst_n      in    1     synchronous reset of the request path and the partitions, low
 hresetn    in    1     synchronous reset of the AHB-Lite transfer state, low
 scan_en    in    1     scan shift enable, 0 in mission mode
@@ -142,10 +142,11 @@ A request whose ``m`` is zero is held at dispatch, and sets the sticky
 ``no_link`` status bit, until software enables an allowed link or changes the
 entry. Because dispatch is in order, every later request waits behind it.
 
-The ordering filter has ``FILTER_ENTRIES`` counters (64). A line maps to
+The ordering filter has ``FILTER_ENTRIES`` counters (128). A line maps to
 counter ``fold7 mod FILTER_ENTRIES``, where ``fold7`` is the XOR of the seven
-7-bit groups of the line address, zero-extended to 49 bits. A write increments
-its counter when it is dispatched. A read whose counter is not zero is sent as
+7-bit groups of the line address, zero-extended to 49 bits. With 128 counters
+the index is all seven bits of ``fold7`` (``FILTER_INDEX_BITS`` = 7). A write
+increments its counter when it is dispatched. A read whose counter is not zero is sent as
 an ordered read (opcode 3) on the write header queue of its link; otherwise it
 is sent as a read. The counter is decremented when the partition that carried
 the write reports, with ``wret_index`` = ``fold7``, that the write has left

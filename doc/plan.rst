@@ -3,10 +3,12 @@ Barberton-D2D plan
 
 Barberton-D2D is the memory request distributor of a compute die. It takes
 read and write requests from the core-complex fabric and spreads them over
-four die-to-die links, one request slot per cycle. It is built in ASAP7 at
-1.1 GHz as one top level, ``d2d_top``, holding the hub with five SRAMs and four
-placements of one hardened link partition, ``d2d_link``, with seven SRAMs each.
-That is 33 SRAM macros and about 102,000 placed cells.
+four die-to-die links, one request slot per cycle. It is built in ASAP7 as
+one top level, ``d2d_top``, holding the hub with five SRAMs and four
+placements of one hardened link partition, ``d2d_link``, with seven SRAMs each,
+and one layout serves both speed grades, 1.1 GHz and 1.2 GHz. That is 33 SRAM
+macros and about 90,000 placed cells, against the estimate of 102,000 (section
+"Size").
 
 This is the block's specification. Everything seen at the ports and registers
 (port lists, fields, encodings, register map and reset outcomes) is given in
@@ -394,9 +396,11 @@ writes pending on random lines, a read finds an unrelated counter non-zero
 with a probability of about 1 - exp(-P / ``FILTER_ENTRIES``). For example,
 with 20 writes pending that is 46% of reads at 32 entries, 27% at 64 and
 about 15% at 128. An ordered read waits behind the writes of its link on VC1, so a low
-figure keeps read latency close to the unloaded case. We plan 64 entries and
-accept 32 to 128 after trial synthesis. The count must stay a power of two,
-so that the index, ``fold7`` modulo ``FILTER_ENTRIES``, is a bit select.
+figure keeps read latency close to the unloaded case. The specification plans
+64 entries and accepts 32 to 128 after trial synthesis, and the design has 128
+(section "Size at first synthesis"). The count must stay a power of two, so
+that the index, ``fold7`` modulo ``FILTER_ENTRIES``, is a bit select. At 128
+it is all seven bits of ``fold7``.
 
 
 Floorplan, first cut
@@ -516,8 +520,9 @@ the 8 um (29 rows) from a count, and we check it at the first top placement.
 The south strip holds the buffers that the top-level ports need.
 Without it the partitions would reach the south edge, and a link port would
 meet only a partition pin. Each link has 300 ports (258 transmit
-and 42 receive). Their 300 ``BUFx2`` cells take about 22 um2, 13% of the
-168 um2 of strip below a partition, and 2 um gives seven rows.
+and 42 receive). Their buffers, a ``BUFx4f`` in LVT on each transmit port and
+mostly ``BUFx2`` on the receive ports, take about 33 um2, 20% of the 168 um2
+of strip below a partition, and 2 um gives seven rows.
 
 Inside the partition, the six queue SRAMs cannot stand in one column, which
 would be 168 um tall. They stand in two columns of three near the hub side,
@@ -528,9 +533,10 @@ data (64 read queue, 64 write header queue and 256 write data), about 720
 wires. Over 92 um, M6 at 64 nm pitch has 1,437 tracks. With the M6 straps
 taking at most 30% of them, about 1,000 are left, so the crossing uses about
 72%. That is the partition's tightest routing resource, so the columns are
-the first thing to move if global routing overflows. The replay SRAM sits
-beside the link pins at the south edge, and the station at the middle of the
-east-west crossing.
+the first thing to move if global routing overflows. The replay SRAM sits in
+the north-west corner, so that the packer lies right above the transmit
+register and the link pins at the south edge, and the station sits at the
+middle of the east-west crossing.
 
 In the hub the map SRAM sits near the ingress pins, the four write buffer
 SRAMs side by side below it, and the launch registers line both walls.
@@ -547,16 +553,18 @@ bundle               edge   pins  placement
                                   of the hub's launch registers
 ``ftin_*``           east   338   same layers, beside ``hub_*``
 ``ftout_*``          west   338   each at the height of its ``hub_*`` twin
-``tx_*``, ``rx_*``   south  300   on M5, centred on the partition, about 43 um at three tracks
+``tx_*``, ``rx_*``   south  300   on M5, centred on the partition, about 29 um at two tracks
 north pins           north  12    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``,
                                   ``scan_out[3:0]``, ``cfg_link_enable``
 ==================== ====== ===== ============================================================
 
 The east edge holds 676 pins in 92 um. M4 at three tracks (0.144 um) and M6 at
 three tracks (0.192 um) give 638 and 479 positions there, 1,117 in all, so the
-edge is 61% used. The top's north edge holds 430 pins at the centre: 324 for
-the fabric, 86 for AHB-Lite, three for the clock and resets and 17 for scan.
-On M5 and M7 at three tracks the 50 um of the hub give about 600 positions.
+edge is 61% used. The top's north edge holds 430 pins. The eight scan inputs
+stand right over the inner partitions' scan inputs, and the other 422 stand at
+the centre: 324 for the fabric, 86 for AHB-Lite, three for the clock and
+resets, and ``scan_en`` with the eight scan outputs. On M5 and M7 at three
+tracks the 50 um of the hub give about 600 positions.
 
 Routing layers are M1 to M6 in the partition and M1 to M7 at the top. M8 and
 M9 carry power only.
@@ -571,7 +579,7 @@ straps down to the partition pins and M8 and M9 meshes. Supply comes from the
 package's microbumps, which we assume to be a checkerboard of VDD and VSS at
 36 um pitch, so that each rail has a bump about every 50 um. Sign-off gets
 them as power sources on the M9 straps under each bump pad. Over the
-400 x 102 um block that is about 16 bumps a rail.
+364.7 x 103.4 um block that is 15 bumps a rail, in three rows of ten bumps.
 
 The specification's static drop limit of 2.5% per rail is shared between the
 levels because their drops add. The partition gets 0.4% and the top 2.1%.
@@ -582,7 +590,7 @@ worst drop of the two levels and checks the sum against 2.5%.
 
 For the analysis the SRAMs draw, at full rate, 1.2 mW per 64x64 two-port SRAM,
 4 mW per 64x256 and 2 mW for the 256x34. That is 11.2 mW per partition and
-6.8 mW in the hub, 51.6 mW in all, or about 1.3 W/mm2 over the block before any
+6.8 mW in the hub, 51.6 mW in all, or about 1.4 W/mm2 over the block before any
 logic. Logic power comes from the activity of the sustained workload run.
 All IR and power figures are estimates, because the SRAM views are
 typical only and the bump arrangement is assumed.
@@ -693,8 +701,14 @@ The synthesis counts are the synthesis tool's, with registers kept and no SLVT
 cells (``d2d_top_place_4`` and ``d2d_link_place_1``; the 128-counter hub from
 the CI run of commit ``552e396``). The placed counts come from the checks of
 ``doc/checks.rst`` on the placed partition and the placed top, and they count
-taps and the buffers that placement adds. SLVT cells are barred in synthesis,
-so the share is 0% at both levels.
+taps and the buffers that placement adds.
+
+Since release 2.0, the 1.2 GHz grade, the partition's synthesis and layout
+also use SLVT cells, while the top keeps to RVT and LVT in both. In release
+2.3 SLVT makes up 12.9% of the partition's placed cells (2,185 of 16,897) and
+none of the top's, against the specification's limit of 32%. The same run
+counts 15,161 cells from synthesis in the hub and 11,883 in the partition,
+and 90,028 placed in all.
 
 
 Verification
@@ -783,11 +797,11 @@ Each of these scripts is seen to fail once on a bad input before it is
 trusted.
 
 CI runs the sign-off command's lock, design and bench groups on every
-landing, with mutants, the early check on each level, the flow through
-global placement of the partition, an equivalence proof of that flow's last
-netlist against the RTL, and the floorplan check. ``make signoff`` rebuilds
-every level from a clean checkout and runs the full sign-off and our scripts
-outside CI.
+landing, with coverage and mutants, the early check on each level, the flow
+through global placement of the partition, an equivalence proof of that
+flow's last netlist against the RTL, and the floorplan check. ``make
+signoff`` rebuilds every level from a clean checkout and runs the full
+sign-off and our scripts outside CI.
 
 
 Risks
