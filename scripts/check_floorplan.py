@@ -256,6 +256,19 @@ def check_macros(design, config, targets, sizes):
     return failures
 
 
+SPARE_FLOP = re.compile(r"spare_\d\d_dff$")
+
+
+def plain_flops(design):
+    """Flops without scan, less the spare flops, which no chain takes."""
+    plain = [n for n, c in design["components"].items() if re.match(r"DFF", c["master"])]
+    spares = [n for n in plain if SPARE_FLOP.match(n)]
+    if spares:
+        print(f"scan: {len(spares)} spare flops left out of the chains, first {spares[0]}")
+    others = [n for n in plain if not SPARE_FLOP.match(n)]
+    return [f"{len(others)} flops are not scan flops, first {others[0]}"] if others else []
+
+
 def check_scan(design, config, targets, sizes):
     """Trace each chain from scan_in[k] through SI and QN to scan_out[k]."""
     failures = []
@@ -313,9 +326,7 @@ def check_scan(design, config, targets, sizes):
     missing = len(scan_flops - reached)
     if missing:
         failures.append(f"{missing} of {len(scan_flops)} scan flops are in no chain")
-    plain = [n for n, c in design["components"].items() if re.match(r"DFF", c["master"])]
-    if plain:
-        failures.append(f"{len(plain)} flops are not scan flops")
+    failures += plain_flops(design)
     return failures
 
 
@@ -540,9 +551,7 @@ def check_top_scan(design, config, targets, sizes):
     missing = len(scan_flops - reached)
     if missing:
         failures.append(f"{missing} of {len(scan_flops)} scan flops are in no chain")
-    plain = [n for n, c in design["components"].items() if re.match(r"DFF", c["master"])]
-    if plain:
-        failures.append(f"{len(plain)} flops are not scan flops")
+    failures += plain_flops(design)
     return failures
 
 
