@@ -371,15 +371,13 @@ def check_reach(level):
         distance, index = min((abs(x - cx) + abs(y - cy), i) for i, (cx, cy, _) in centres)
         entry = (distance, name, index)
         reach["farthest"] = max(reach["farthest"] or entry, entry)
-        if distance <= limit:
-            reach["judged"] = max(reach["judged"] or entry, entry)
-            continue
         row = next((s for s in segments.get(y1, []) if s[0] <= x < s[1]), None)
         if row and row[1] - row[0] < reach["width"]:
             reach["exempt"].append(entry + (row,))
-        else:
+            continue
+        reach["judged"] = max(reach["judged"] or entry, entry)
+        if distance > limit:
             reach["far"].append(entry + (row,))
-            reach["judged"] = max(reach["judged"] or entry, entry)
     reach["exempt"].sort(reverse=True)
     reach["far"].sort(reverse=True)
 

@@ -88,7 +88,7 @@ def main():
         return best[1], best[2], best[3]
 
     # The bins of the placed cells are to be covered, and every bin of the
-    # open rows (20 um and longer) as well, because repair and the clock
+    # open rows (10 um and longer) as well, because repair and the clock
     # tree later put buffers where global placement left none. The cells
     # also give the crowding that breaks ties.
     crowd = {}
@@ -100,7 +100,7 @@ def main():
         crowd[key] = crowd.get(key, 0) + 1
     occupied = set(crowd)
     for x1, y1, x2, y2 in segments:
-        if x2 - x1 < data.get("open_row", 20.0):
+        if x2 - x1 < data.get("open_row", 10.0):
             continue
         for i in range(int(math.floor(x1)), int(math.ceil(x2))):
             occupied.add((i, int(math.floor((y1 + y2) / 2))))
