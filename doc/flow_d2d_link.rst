@@ -361,6 +361,66 @@ into the trailer bits of the transmit register and the replay SRAM's write
 data. The figures move by tens of ps from one RTL change to the next. The
 run records in ``runs/d2d_link_place.rst`` give the history.
 
+Spare cells
+-----------
+
+Both levels carry the same group of spare cells, so that a change found after
+tape-out can be made in the metal layers alone. A group is twelve RVT cells of
+the kit, abutted in one row:
+
+========================== ===== ==========================================
+cell                       count inputs tied to
+========================== ===== ==========================================
+``NAND2x1_ASAP7_75t_R``    2     the group's ``TIEHIx1``
+``NOR2x1_ASAP7_75t_R``     2     the group's ``TIELOx1``
+``INVx1_ASAP7_75t_R``      2     ``TIELOx1``
+``AOI22x1_ASAP7_75t_R``    1     ``TIEHIx1``
+``XOR2x1_ASAP7_75t_R``     1     ``TIELOx1``
+``BUFx4f_ASAP7_75t_R``     1     ``TIELOx1``
+``DFFHQNx1_ASAP7_75t_R``   1     D on ``TIELOx1``, CLK on ``clk``
+``TIEHIx1_ASAP7_75t_R``    1
+``TIELOx1_ASAP7_75t_R``    1
+========================== ===== ==========================================
+
+The group is 4.644 um wide and one row tall, 1.254 um2 in all. Every cell is
+RVT, the kit's regular threshold voltage, which leaks less than LVT and SLVT
+and is what the levels' logic mostly uses, and none is an ``xp`` cell, since
+the flow's own repair uses none. A spare cannot change its threshold voltage later without a new base
+layer, so a patch that needs speed uses the buffer or builds a shorter
+path. The cells are named ``spare_NN_ROLE`` (``spare_07_nand2_a``), their
+outputs are left open, and each group's inputs go to tie cells of its own,
+on the nets ``spare_NN_hi`` and ``spare_NN_lo``.
+
+``flow/common/spares.tcl`` creates the groups after global placement, before
+the tree and every repair. All cells but the flop and both tie nets are
+kept from repair, so that nothing buffers, resizes or removes them. The flop
+is left free, because the tree builder stops on a flop that is kept, and its
+clock pin goes on ``clk`` before the tree, so that it hangs on an ungated
+branch. The scan swap has already run by then, so the spare flops are in no
+chain, and the scan shift check names and counts them as left out.
+
+``flow/common/spare_sites.py`` chooses the places. Every placed cell, and
+every um of the rows that are 10 um or longer, must lie within 15 um
+(Manhattan) of a group's centre, which leaves 5 um of the specification's
+20 um for legalization and for the buffers that repair and the tree add
+later. Candidate places lie every second row and every um where a whole
+group fits, and a greedy cover takes the place that reaches most, the
+emptier one among equals. Groups that the others cover are dropped, and at
+least 20 groups are placed in the partition, so that the spares stay above
+1% of its cells. The band at the replay SRAM's foot is kept clear, with
+2 um beside it and 6 um above and below it, where the SRAM's data wires cross
+the rows. Places within 2 um of an SRAM's signal pins or 3 um of the east
+edge, where 680 pins bring the hub's wires in, count only a quarter of what
+they reach, so a group goes there only where nothing else serves. Rows too
+short for a group (the 3.9 um strip between the queue columns and the 2.2 um
+strip east of column B) get none, and the spare report lists their cells with
+their distance.
+
+``make check-spares`` holds both levels' routed layouts to the
+specification's count, mix and reach and to the keep-outs, and writes the
+spare reports. ``scripts/check_spares.py`` measures each cell from its
+centre to the centre of the nearest group's outline.
+
 Clock tree
 ----------
 
@@ -405,7 +465,8 @@ Routing
 
 Signals route on M2 to M6 and the tree on M4 to M6. Placement keeps the
 platform's reserve of 0.25 on every layer, and global routing runs with less
-above M2 (M2 0.20, M3 and M5 0.12, M4 0.05, M6 0.10). At 0.25 the router
+above M2 (M2 0.20, M3 and M5 0.08, M4 0.05, M6 0.10; M3 and M5 had 0.12
+until release 2.3). At 0.25 the router
 left 588 tracks of overflow after its own iterations and 1,435 after the
 repairs, with every overflowing edge still holding free tracks. Most of it
 was on M6 over the queue columns and in the gcells cut by the SRAMs' pin
@@ -422,7 +483,14 @@ partition's global routing ends with no overflow at the first route and after
 the stage's repairs; the repairs that follow and the ECO time every path as
 before, and sign-off's setup slack rose from +4.7 to +12.6 ps in the trial.
 Another placement seed of the same flow ended 5 tracks short at the first
-route and 3 at the end of the stage (trial A59), so the zero has no margin. Every layout has routed with no violation in 40 to
+route and 3 at the end of the stage (trial A59), so the zero has no margin.
+The spare groups of release 2.4 moved cells and the tree, and then one or
+two vertical edges stayed a track over at M3 and M5 reserves of 0.12 and
+0.10, each at a different place and all with free tracks: at the SRAMs' pin
+edges, the east pins and the band's rows. At 0.08 the first route and both
+repairs ended with no overflow in the flow's placement and with another
+seed, and a third seed kept one track after timing repair
+(``runs/d2d_link_route.rst``, "Release 2.4: the spare groups"). Every layout has routed with no violation in 40 to
 100 s on eight threads. The rest of the flow runs on four.
 
 ECO and finishing

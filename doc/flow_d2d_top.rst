@@ -232,6 +232,22 @@ port are taken out, and a buffer joins the last flop to the port, because
 that flop's QN also drives the hub's own logic. ``SDFH`` has only a QN
 output, so some chains invert. A chain holds 1,910 to 1,913 flops.
 
+Spare cells
+-----------
+
+The top carries the partition's group of spare cells (*Link partition
+floorplan and flow*, section "Spare cells"), placed by the same script after
+the scan stitching and the port buffers. Every placed cell, and every um of
+the rows 10 um and longer (the south strip, the north channel and most of
+the hub), lies within 15 um of a group's centre at global placement. The
+plain channels are kept clear, and so are the rows within 3 um of the inner
+partitions' hub-facing edges and 2 um of the hub SRAMs' signal pins, unless a
+group there reaches four times as much as anywhere else. The end margins
+(1.5 um) and the plain channels (3.5 um) hold rows too short for a group, so
+their tie cells and buffers are listed in the spare report with their
+distance. At least 22 groups are placed; the cover takes more, most of them
+along the south strip and the north channel.
+
 Constraints
 -----------
 

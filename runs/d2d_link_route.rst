@@ -511,3 +511,60 @@ What they show:
 Release 2.2 takes A58 (``runs/release_2.2.rst``): the partition's layout of
 release 2.1 with the clock tree's non-default rule off and global routing
 without slack weights.
+
+Release 2.4: the spare groups
+-----------------------------
+
+Release 2.4 adds the spare groups of the flow notes (section "Spare cells")
+after global placement. Each trial below ran release 2.3's netlist from the
+floorplan to global routing, on four threads, and the counts are the
+tracks over the router's capacity at the first route, after the design
+repair, after the timing repair and at the end of the stage. Every edge that
+overflowed still had free tracks. Sign-off is ``--only slack,routing,power,ir``
+on the trial's routed layout.
+
+=== =================================================================== ============ ===========================
+run change (each on the one before unless named)                        overflow     sign-off
+=== =================================================================== ============ ===========================
+--  release 2.3, no spares                                              0, 0, 0, 0   setup +12.6, hold +9.0 ps
+A60 16 groups, each placed cell within 15 um, no keep-out but the band  7, 7, 2, 2   setup +8.6, hold +10.5 ps
+A61 every um of rows 20 um and longer covered too, 2 um around SRAM     2, 2, 2, 2
+    pins and 3 um along the east edge soft, band and 2 um kept clear,
+    at least 20 groups
+A62 6 um kept clear above and below the band                            2, 1, 1, 1
+A63 A62, 5 um along the east edge                                       2, 0, 0, 0
+A64 A62, M3 and M5 reserves 0.10                                        2, 2, 2, 2
+A65 A62, M3 and M5 reserves 0.08                                        0, 0, 0, 0   setup +1.1, hold +11.3 ps
+A66 A65 with placement seed 1                                           0, 0, 0, 0
+A67 A65 with placement seed 2                                           0, 0, 1, 1
+A68 A65, every um of rows 10 um and longer covered                      0, 0, 0, 0   setup +49.0, hold +9.1 ps
+=== =================================================================== ============ ===========================
+
+A60 placed groups next to the east pins and the SRAMs' pin edges and left
+cells that repair added later up to 29 um from a group. The overflow of A60
+to A64 sat at a different place in each run, one track an edge: at the east
+pins (x = 71 to 74 um), at the queue SRAMs' west pins (x = 48 to 50 um), in
+the band's rows at the replay SRAM's foot and once beside the replay SRAM's
+east pins. Only the first of these had a group within 3 um. The groups
+perturb the placement and the tree, with a spare flop as a sink in each, and
+these edges were at their capacity without them (the router put the
+tightest area at 139 to 140% of what detailed routing can fill in release
+2.3 and in every trial). Moving groups further from them (A62, A63) did not
+remove it, and the overflowing edges were on M3 and M5, so the router's
+reserve on the two vertical layers went from 0.12 to 0.10 (A64, which
+changed few edges' capacity after rounding) and to 0.08 (A65). At 0.08 the
+partition's default placement and seed 1 ended with no overflow; seed 2 kept
+one track after the timing repair, so the zero still has little margin.
+
+A65's sign-off setup fell to +1.1 ps on ``rx_phy_up`` into ``phy_up``, an
+input with four hold cells at SS whose register was clocked 19 ps before
+the mean arrival. A68 covers the column beside the replay SRAM (rows of
+14.4 um) whole, where A65 left a repair buffer 19.98 um from a group, and
+with it the tree and the repairs ended at +49.0 ps setup
+(``u_packer.next_beat[0]`` into ``u_packer.window_open``) and +9.1 ps hold
+(``u_read_queue.held[0]`` into a scan input of ``head0[57]``, FF). Its
+farthest cell from a group, in rows that hold one, is 16.1 um, and 2,061
+cells in the 3.9 um strip between the queue columns and the 2.2 um strip
+east of them are in rows too short for a group (up to 38.2 um away).
+
+Release 2.4 takes A68's flow.

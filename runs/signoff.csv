@@ -3,18 +3,18 @@ d2d_link,bench_nak_replay_cycles,5
 d2d_link,bench_reads_per_kcycle,1000
 d2d_link,bench_request_latency_cycles,10
 d2d_link,bench_writes_per_kcycle,500
-d2d_link,cell_area_um2,2419.73
+d2d_link,cell_area_um2,2459.49
 d2d_link,core_area_um2,6721.96
 d2d_link,die_area_um2,6901.36
 d2d_link,excepted_endpoints,0
 d2d_link,exceptions,2
-d2d_link,hold_slack_ns,0.00899
+d2d_link,hold_slack_ns,0.009148
 d2d_link,period_ns,0.833
-d2d_link,power_mw,58.6865
-d2d_link,setup_slack_ns,0.012628
+d2d_link,power_mw,58.7632
+d2d_link,setup_slack_ns,0.049025
 d2d_link,synth_cells,11883
 d2d_link,timed_endpoints,14464
-d2d_link,wire_length_um,183916
+d2d_link,wire_length_um,184436
 d2d_top,bench_nak_replay_cycles,5
 d2d_top,bench_reads_per_kcycle,1000
 d2d_top,bench_request_latency_cycles,10
