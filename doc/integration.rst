@@ -255,6 +255,30 @@ slave's write request is a plain scan flop, and the request path enables the
 SRAM while ``scan_en`` is high. Software must write the map again after a
 scan test, as after power-up.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for a change made after tape-out in
+the metal layers alone. A group holds two each of ``NAND2x1``, ``NOR2x1``
+and ``INVx1``, one ``AOI22x1``, one ``XOR2x1``, one ``BUFx4f`` and one
+``DFFHQNx1``, all RVT, with a ``TIEHIx1`` and a ``TIELOx1`` of its own that
+hold every input. Outputs are open, and the flop is clocked by ``clk`` on an
+ungated branch of the tree, with D tied low and no scan. Each copy of the
+partition holds the partition's groups, so a partition change is made four
+times over. The spare reports (``make check-spares``) list every group with
+its place and give each level's count and reach, and their pictures mark
+the groups.
+
+With the cells of one group a patch can build, for example, a 2-input AND
+or OR (NAND2 or NOR2 and an inverter), a 2-to-1 multiplexer (AOI22 and an
+inverter, with the select and its inverse), a parity or compare bit (XOR2),
+a register stage or a one-cycle delay (the flop), or a buffer to split a
+load or add delay on a hold path. Larger functions take neighbouring
+groups, which stand at most about 30 um apart in the rows that hold them.
+Cells in rows too short for a group (the plain channels, the block's end
+margins and the partition's strips beside the queue SRAMs) can be up to
+about 55 um from a group.
+
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
