@@ -96,3 +96,17 @@ overflow_trial_B77,d2d_top,grt,,,,0,,,61bddf3,overflow trial (runs/d2d_top_route
 overflow_trial_B81,d2d_top,signoff,-0.5,,7.9,0,0,37715,61bddf3,B77 through detailed routing and the ECO with a setup margin of 0: sign-off setup -0.5 ps on ahb_haddr[5] into ahb_hrdata[4] after a hold cell; with the ECO's setup margin of 5 ps +6.3 ps setup and +5.3 ps hold (slack; routing; power and drop checks only)
 release23_link,d2d_link,signoff,12.6,0.0,9.0,0,0,6901,d91534d,release 2.3 at 833 ps: SIGNOFF PASS; the partition of release 2.2 (same netlist and DEF); no global-route overflow; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
 release23_top,d2d_top,signoff,6.3,0.0,5.3,0,0,37715,d91534d,release 2.3 at 833 ps: SIGNOFF PASS; every own check passes; no global-route overflow at the first route or the end of the stage; flat +7.7 ps setup and +2.3 ps hold; 909 ps timing run passes
+spare_trial_A60,d2d_link,signoff,8.6,,10.5,7,,6901,99f991c,spare trial (runs/d2d_link_route.rst): 16 groups after global placement; overflow 7/7/2/2 (first route; design repair; timing repair; end); slack routing power drop only
+spare_trial_A61,d2d_link,grt,,,,2,,,e2e5707,spare trial: open rows covered; soft keep-outs at SRAM pins and the east edge; 20 groups; overflow 2/2/2/2
+spare_trial_A62,d2d_link,grt,,,,2,,,44d0377,spare trial: 6 um clear above and below the foot band; overflow 2/1/1/1
+spare_trial_A63,d2d_link,grt,,,,2,,,44d0377,spare trial: A62 with 5 um soft along the east edge; overflow 2/0/0/0
+spare_trial_A64,d2d_link,grt,,,,2,,,44d0377,spare trial: A62 with M3 and M5 reserves 0.10; overflow 2/2/2/2
+spare_trial_A65,d2d_link,signoff,1.1,,11.3,0,,6901,44d0377,spare trial: A62 with M3 and M5 reserves 0.08; overflow 0/0/0/0; setup on rx_phy_up into phy_up; slack routing power drop only
+spare_trial_A66,d2d_link,grt,,,,0,,,44d0377,spare trial: A65 with placement seed 1; overflow 0/0/0/0
+spare_trial_A67,d2d_link,grt,,,,1,,,44d0377,spare trial: A65 with placement seed 2; overflow 0/0/1/1
+spare_trial_A68,d2d_link,signoff,49.0,0.0,9.1,0,0,6901,39056dd,spare trial: A65 with rows 10 um and longer covered; overflow 0/0/0/0; reach 16.1 um; whole sign-off SIGNOFF PASS; taken in release 2.4
+spare_trial_B82,d2d_top,signoff,13.1,,8.6,2,,37715,99f991c,spare trial (runs/d2d_top_route.rst): 40 groups on release 2.3's partition; overflow 2/2/1/1; slack routing power drop only
+spare_trial_B83,d2d_top,signoff,18.6,,7.5,0,,37715,e2e5707,spare trial: open rows covered; soft keep-outs at SRAM pins and the hub's edges; 59 groups on release 2.3's partition; overflow 0/0/0/0
+spare_trial_B84,d2d_top,grt,,,,2,,,39056dd,spare trial: B83 on partition A65; overflow 2/2/1/1
+spare_trial_B85,d2d_top,signoff,2.2,,7.3,0,,37715,f33d5c9,spare trial: rows 10 um and longer covered; 61 groups on partition A68; overflow 0/0/0/0; setup on fab_wd_valid into the write buffer's occupancy; taken in release 2.4
+spare_trial_B86,d2d_top,grt,,,,1,,,f33d5c9,spare trial: B85 with 6 um soft beside the hub's edges; overflow 0/0/1/0
