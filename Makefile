@@ -12,6 +12,7 @@ include flow/d2d_top/d2d_top.mk
 include tools/sim.mk
 include tools/handoff.mk
 include scripts/checks.mk
+include tools/eco.mk
 
 .PHONY: help model designs ci ci-function ci-early ci-checks signoff
 
@@ -26,6 +27,9 @@ help:
 	@echo "make handoff        hand-off views of both levels in HANDOFF ($(BUILD)/handoff)"
 	@echo "make check-views    the views against the final layouts and a fresh timing run"
 	@echo "make latency-netlist  latency and NAK runs of the bench on both final netlists"
+	@echo "make eco-metal-LEVEL ECO=NAME  the metal-only ECO eco/NAME.tcl on LEVEL's release database"
+	@echo "make eco-trial      the trial patches of both levels, their ECO sign-off and the top on the patched partition"
+	@echo "make eco-refusal    the ECO stage refusing a patch that moves a cell"
 
 # protocol models, outside CI
 model:
