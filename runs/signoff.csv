@@ -19,15 +19,15 @@ d2d_top,bench_nak_replay_cycles,5
 d2d_top,bench_reads_per_kcycle,1000
 d2d_top,bench_request_latency_cycles,10
 d2d_top,bench_writes_per_kcycle,500
-d2d_top,cell_area_um2,3057.16
+d2d_top,cell_area_um2,3050.24
 d2d_top,core_area_um2,37715.3
 d2d_top,die_area_um2,37715.3
 d2d_top,excepted_endpoints,0
 d2d_top,exceptions,2
-d2d_top,hold_slack_ns,0.007278
+d2d_top,hold_slack_ns,0.008077
 d2d_top,period_ns,0.833
-d2d_top,power_mw,278.742
-d2d_top,setup_slack_ns,0.002157
-d2d_top,synth_cells,15161
+d2d_top,power_mw,278.881
+d2d_top,setup_slack_ns,0.016986
+d2d_top,synth_cells,15117
 d2d_top,timed_endpoints,21440
-d2d_top,wire_length_um,160482
+d2d_top,wire_length_um,161445
