@@ -125,4 +125,5 @@ eco-refusal:
 
 # sums of the release's base databases, from a build of the release commit
 eco-base-sums:
-	$(PYTHON) eco/base_sums.py write --build $(BUILD) --sums $(ECO_SUMS) --release $(ECO_RELEASE)
+	$(PYTHON) eco/base_sums.py write --build $(BUILD) --sums $(ECO_SUMS) --release $(ECO_RELEASE) \
+	  $(if $(BASE_COMMIT),--commit $(BASE_COMMIT))
