@@ -54,7 +54,8 @@ def read_sums(path):
 
 def write(args):
     lines = [f"# SHA-256 of release {args.release}'s final DEF (comment lines and DATE left out) and netlist,",
-             f"# written by make eco-base-sums (eco/base_sums.py write) from {args.build}"]
+             f"# written by make eco-base-sums (eco/base_sums.py write) from {args.build}"
+             + (f" of commit {args.commit}" if args.commit else "")]
     for level in LEVELS:
         for name in level_files(level):
             lines.append(f"{digest(args.build, name)}  {name}")
@@ -102,6 +103,7 @@ def main(argv=None):
     parser.add_argument("--build", required=True, help="build folder of the base, such as build/1.2")
     parser.add_argument("--sums", required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--commit", help="commit that built the base, named in the file")
     parser.add_argument("--level", choices=LEVELS)
     parser.add_argument("--trial", action="store_true", help="accept a base that does not match, and say so")
     parser.add_argument("--results", help="the flow's folder of the base, whose 6_final.def and .v must be the final ones")
