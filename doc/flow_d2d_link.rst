@@ -292,7 +292,7 @@ the inner copy's station, up to 40 um from its west edge. Inside, 384 ps at
 833 ps (422 ps at 909 ps) reach from the pin to the register, which covers an
 input buffer and 40 um of M6 with room.
 
-Flat timing of the release 2.3 run (``runs/release_2.3.rst``, at 833 ps)
+Flat timing of the release 2.4 run (``runs/release_2.4.rst``, at 833 ps)
 gives each copy's worst figure outside the partition, in ps in ``func``,
 against the budgets of both modes. Columns 0 to 3 are ``u_link0`` to
 ``u_link3``. The table is written by ``scripts/budget_table.py`` from that
@@ -302,23 +302,23 @@ run's flat timing logs. In ``shift`` every figure stays under 2.2 ns against
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
-``hub_*``           inp 422  3000  262  206  236  255  114  101  111  116
-``hub_*``           out 422  3000  319  291  357  325  155  147  183  153
-``ftin_*``          inp 422  3000  -    246  224  -    -    122  117  -
-``ftin_*``          out 422  3000  -    230  300  -    -    111  145  -
-``ftout_*``         inp 422  3000  -    247  254  -    -    133  131  -
-``ftout_*``         out 422  3000  -    303  297  -    -    158  160  -
-``tx_*``            out 430  3000  400  406  406  406  386  383  386  385
-``rx_*``            inp 490  3000  450  443  444  444  425  428  426  426
-``rst_n``           inp 300  3000  183  123  147  171  90   64   69   84
-``cfg_link_enable`` inp 450  3000  258  272  247  313  148  141  126  161
-``scan_in*``        inp 500  3000  286  480  480  268  129  471  469  126
-``scan_out*``       out 450  3000  208  376  367  205  103  182  182  98
+``hub_*``           inp 422  3000  260  214  235  252  126  100  105  117
+``hub_*``           out 422  3000  300  272  314  309  136  139  163  145
+``ftin_*``          inp 422  3000  -    248  230  -    -    119  119  -
+``ftin_*``          out 422  3000  -    244  304  -    -    125  152  -
+``ftout_*``         inp 422  3000  -    251  260  -    -    119  128  -
+``ftout_*``         out 422  3000  -    343  335  -    -    159  151  -
+``tx_*``            out 430  3000  401  402  405  413  383  384  384  392
+``rx_*``            inp 490  3000  450  449  446  438  429  428  427  419
+``rst_n``           inp 300  3000  175  113  127  144  78   47   58   67
+``cfg_link_enable`` inp 450  3000  360  257  221  294  185  132  108  141
+``scan_in*``        inp 500  3000  250  491  487  223  125  472  472  106
+``scan_out*``       out 450  3000  197  328  304  211  98   158  142  106
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 
 Every bundle holds in all four placements. The tightest are the inner
-copies' scan inputs (480 ps against 500, 480.3 ps in the log) and the
-transmit outputs (406 ps against 430). The receive inputs need at most
+copies' scan inputs (491 ps against 500, 491.4 ps in the log) and the
+transmit outputs (413 ps against 430). The receive inputs need at most
 450 ps against 490. A dash marks a bundle that no
 path uses in that copy: the outer copies' feedthrough is tied off. The
 1.1 GHz grade's budgets (460 ps on the bus ports, 520 ps on the receive
@@ -510,6 +510,49 @@ The final stage writes the database, DEF, netlist and GDS to
 (``GDS_ALLOW_EMPTY = fake.*``) and puts the block's pin shapes on the pin
 datatype only, so they are also copied onto the drawn metal for the top.
 
+Metal-only ECOs
+---------------
+
+A change after tape-out is made on the release's routed database with the
+spare cells, and the base layers stay as they are. ``make eco-metal-d2d_link
+ECO=NAME`` (and ``eco-metal-d2d_top`` for the top) runs
+``flow/common/eco_metal.tcl`` on the final database in
+``build/GRADE/LEVEL``: it sources the patch ``eco/NAME.tcl``, whose
+procedures connect spare pins to nets, make nets and move existing pins
+between nets (``nearest_spare`` finds the closest free spare of a kind),
+destroys the wires of the touched nets, routes them again with global and
+detailed routing, and writes the variant through the flow's finishing steps
+into ``build/GRADE/eco/NAME``, laid out like ``build/GRADE`` so that the same
+paths serve sign-off. The partition's variant also gets its LEF and one
+timing view a corner, each corner in a session of its own. Before and after
+the patch, and after routing, the stage compares every cell's name, master,
+place and orientation with the base, and refuses the patch, writing nothing,
+if any differs; it also refuses a net with two drivers, or with loads and no
+driver. ASAP7's flow
+has no metal fill, so the filler cells stay as they were.
+
+The base is the release's own layout. Later releases change the RTL only as
+a patch in ``eco/`` applied to a copy, so ``make signoff`` at the release
+commit rebuilds the release databases from committed files; the layout
+repeats exactly at the pinned thread counts (``THREADS=4``, and 8 for
+detailed routing). The stage checks the base against
+``eco/base-2.4.sha256``, the SHA-256 of each level's final DEF (comment and
+date lines left out) and final netlist from the release run of
+``d979e49``, which ``runs/release_2.4.rst`` also lists, and refuses another
+base unless ``ECO_TRIAL_BASE=1`` names it a trial. ``make eco-refusal``
+shows both refusals.
+
+Each level's variant is signed off with its own configuration
+(``signoff/d2d_link_eco.toml``, ``signoff/d2d_top_eco.toml``), which
+includes the level's configuration with its locked limits and adds a
+``[frozen]`` table: the start is the release's final DEF, and base layers,
+pins, outline and ports are kept, and the logic as well while the function
+is unchanged. Equivalence then runs against the synthesis netlist. A patch
+of the partition lands in all four copies, so the top's timing and flat
+timing are run again on the patched partition's views (``make
+eco-top-timing ECO=NAME``). ``make eco-trial`` runs the trial patch of each
+level (``runs/eco_trial.rst``); it is not part of ``make signoff``.
+
 Views for the top
 -----------------
 
@@ -535,20 +578,20 @@ Sign-off
 --------
 
 ``make signoff-d2d_link`` rebuilds the layout and the views and runs the
-whole sign-off into ``build/GRADE/signoff/d2d_link``. The release 2.3 run at
+whole sign-off into ``build/GRADE/signoff/d2d_link``. The release 2.4 run at
 833 ps gave SIGNOFF PASS with 29 checks passed, and these figures:
 
 =================================== ==================
 figure                              value
 =================================== ==================
-worst setup slack                   +12.6 ps
-worst hold slack                    +9.0 ps
-mean clock arrival at SS, skew      294.4 ps, 50.8 ps
-skew of the port registers          32.2 ps
+worst setup slack                   +49.0 ps
+worst hold slack                    +9.1 ps
+mean clock arrival at SS, skew      326.3 ps, 35.3 ps
+skew of the port registers          17.9 ps
 static drop, VDD and VSS            0.36% and 0.35%
-power, workload at SS               58.7 mW
-wire length                         183,916 um on M2 to M6
-cell area, cells placed             2,419.7 um2, 16,897 cells
+power, workload at SS               58.8 mW
+wire length                         184,436 um on M2 to M6
+cell area, cells placed             2,459.5 um2, 16,977 cells (240 spare)
 router violations, DRC, LVS         0, clean, clean
 =================================== ==================
 
@@ -558,7 +601,15 @@ Open items
 * Global routing ends with no overflow since release 2.2, but with no
   margin: the band at the replay SRAM's foot runs at its full capacity, and
   another placement draw of the same flow ended 3 tracks short
-  (``runs/d2d_link_route.rst``, trials A48 to A59).
+  (``runs/d2d_link_route.rst``, trials A48 to A59). With the spare groups
+  and M3 and M5 at 0.08, one of three placement seeds kept one track after
+  the timing repair (trial A67).
+* 2,061 cells in the 3.9 um strip between the queue columns and the 2.2 um
+  strip east of them lie in rows too short for a group, up to 38.2 um from
+  one (the spare report lists them). A group in two rows would fit the
+  3.9 um strip.
+* The spare flops are sinks of the tree, and the mean clock arrival at SS
+  rose from 294.4 to 326.3 ps in release 2.4.
 * The replay SRAM's write data comes from the CRC logic, in parallel with the
   transmit register, so the CRC tree must reach both the south strip and the
   replay SRAM's pins in one cycle. Writing the SRAM from the transmit register

@@ -453,6 +453,12 @@ The same databases meet sign-off's timing checks at 909 ps as well
 (``make timing-1.1``): +88.7 ps of setup and +10.6 ps of hold at the top, and
 +54.0 ps and +2.3 ps in the partition.
 
+Release 2.4 (``runs/release_2.4.rst``) added 62 spare groups and gave, at
+833 ps, +17.0 ps of setup and +8.1 ps of hold in sign-off, 23,048 placed
+cells (744 of them spare, 24.3% LVT), no overflow at the first route or
+after either repair, a mean clock arrival of 548.2 ps at SS and a drop of
+1.92% on VDD and 1.89% on VSS.
+
 Running it
 ----------
 

@@ -17,7 +17,7 @@ Clock
 ~~~~~
 
 The block has one clock, ``clk``, at half the memory clock: 1.2 GHz (833 ps)
-for DDR5-4800 parts or 1.1 GHz (909 ps) for DDR5-4400. Release 2.3, like
+for DDR5-4800 parts or 1.1 GHz (909 ps) for DDR5-4400. Release 2.4, like
 every release since 2.0, is closed at 833 ps, and the same GDS and views serve
 both grades. The fabric port, the AHB-Lite master and the link PHYs must all be
 on this clock, because the block has no clock-domain crossing and no
@@ -131,15 +131,15 @@ in a checkerboard of VDD and VSS at 36 um pitch, so that each rail has a
 bump about every 51 um, 15 a rail over the block. They are modelled as
 sources on the M9 straps under each pad. The block's drop limit of 2.5% per
 rail is split into 0.4% inside a partition and 2.1% at the top. The release
-2.3 run, at 833 ps, reads 0.36% (VDD) and 0.35% (VSS) in the partition and
-1.92% and 1.89% at the top, 2.28% and 2.24% together (release 2.0: 0.33%
+2.4 run, at 833 ps, reads 0.36% (VDD) and 0.35% (VSS) in the partition and
+1.92% and 1.89% at the top, 2.28% and 2.24% together, as in release 2.3 (release 2.0: 0.33%
 and 0.40% in the partition, 1.93% and 1.87% at the top); at
 909 ps the power, and with it the drop, is lower (release 1.2 read 2.16% and
 2.12%). These are estimates: they rest on the assumed bumps, on the
 specification's SRAM powers at full rate (1.2 mW a 64x64 register file, 4 mW
 a 64x256 and 2 mW the 256x34) and their Liberty views' power, on
 typical-only SRAM views, and on the activity of the testbench's sustained
-workload (278.4 mW in all at 833 ps in release 2.3, 259.0 mW at 909 ps in release 1.2). If the chip's bump arrangement differs, the drop analysis must be run again. At the 130 um
+workload (278.9 mW in all at 833 ps in release 2.4, 259.0 mW at 909 ps in release 1.2). If the chip's bump arrangement differs, the drop analysis must be run again. At the 130 um
 bump pitch reported for a 7 nm die in *Zen 2: CCX size and packaging*
 (section "Packaging"), the block would get only about one bump a rail, and
 the figures would not hold.
@@ -274,20 +274,36 @@ or OR (NAND2 or NOR2 and an inverter), a 2-to-1 multiplexer (AOI22 and an
 inverter, with the select and its inverse), a parity or compare bit (XOR2),
 a register stage or a one-cycle delay (the flop), or a buffer to split a
 load or add delay on a hold path. Larger functions take neighbouring
-groups, which stand at most about 30 um apart in the rows that hold them.
-Cells in rows too short for a group (the plain channels, the block's end
-margins and the partition's strips beside the queue SRAMs) can be up to
-about 55 um from a group.
+groups: each group has another within 24 um in the partition and 31 um at
+the top (release 2.4). Cells in rows too short for a group (the plain
+channels, the block's end margins and the partition's strips beside the
+queue SRAMs) can be up to 38 um (partition) and 58 um (top) from a group.
+
+A change is made as a patch on the release database, not by a new layout.
+The patch (a Tcl file in ``eco/``) connects spare pins to nets and moves
+existing pins between nets with the procedures of the metal-only ECO stage
+(``flow/common/eco_metal.tcl``). ``make eco-metal-LEVEL ECO=NAME`` applies
+it to the level's routed release database, which ``make signoff`` rebuilds
+from the release commit and the stage checks against the checksums in
+``eco/base-2.4.sha256``. The stage reroutes only the touched nets and
+refuses a patch that adds, removes, moves or resizes a cell, so the base
+layers stay those of the release. The variant is signed off with its own
+configuration (``signoff/d2d_link_eco.toml``, ``signoff/d2d_top_eco.toml``),
+which freezes the base layers, pins, outline, ports and, for a timing
+patch, the logic. A change inside the partition lands in all four copies,
+so the top is timed again on the patched partition's views. The trial of
+each level is in ``runs/eco_trial.rst``.
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 The delivered SDC holds the specification's budgets, counted from the mean
 clock arrival at the block's registers. The clock reaches that mean
-472 ps, 335 ps and 257 ps after ``clk``'s pin at SS, TT and FF (the
-release 2.3 views, ``d2d_top_CORNER.clock``; release 2.2's were 471, 335
-and 256 ps, release 2.1's 434, 305 and 230 ps), which is the insertion delay
-that the chip's tree must allow for. The block is closed at 833 ps (the
+500 ps, 349 ps and 263 ps after ``clk``'s pin at SS, TT and FF (the
+release 2.4 views, ``d2d_top_CORNER.clock``; release 2.3's were 472, 335
+and 257 ps, release 2.1's 434, 305 and 230 ps), which is the insertion delay
+that the chip's tree must allow for. It rose in release 2.4 with the spare
+flops, which are sinks of the tree in every group. The block is closed at 833 ps (the
 1.2 GHz grade) and serves the 1.1 GHz grade at 909 ps as the same GDS and
 views; the budgets below are the same in both grades.
 
@@ -320,18 +336,18 @@ fabric, AHB-Lite, resets,       ``BUFx2`` and larger    the hub's logic or its
 =============================== ======================= =======================
 
 Inside, the partitions' ports meet one set of budgets in all four
-placements. Flat timing of the release 2.3 run at SS and 833 ps needs,
+placements. Flat timing of the release 2.4 run at SS and 833 ps needs,
 outside each partition, at most:
 
 =============== ======== ======== ======== ======== ========
 bundle          budget   u_link0  u_link1  u_link2  u_link3
 =============== ======== ======== ======== ======== ========
-``tx_*``        430 ps   400.1 ps 406.1 ps 406.2 ps 406.3 ps
-``rx_*``        490 ps   449.5 ps 443.4 ps 444.3 ps 444.1 ps
-``scan_in``     500 ps   286.3 ps 480.3 ps 480.0 ps 267.5 ps
+``tx_*``        430 ps   401.1 ps 401.9 ps 405.3 ps 413.4 ps
+``rx_*``        490 ps   449.7 ps 449.1 ps 445.6 ps 437.6 ps
+``scan_in``     500 ps   250.4 ps 491.4 ps 487.1 ps 223.0 ps
 =============== ======== ======== ======== ======== ========
 
-The inner copies' scan inputs come within 19.7 ps of their budget. The
+The inner copies' scan inputs come within 8.6 ps of their budget. The
 receive budget is 490 ps in the 1.2 GHz grade and 520 ps in the 1.1 GHz
 grade; the partition meets the tighter one, so the same layout holds both.
 

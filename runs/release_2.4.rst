@@ -35,6 +35,18 @@ passed against them at both levels; the top's rows were renewed from this
 run's layout afterwards (``signoff --record`` on size, placement, routing,
 power and slack).
 
+The metal-only ECO stage takes these databases as its base and checks them
+by the SHA-256 of each level's final DEF (comment and date lines left out)
+and final netlist, as ``make eco-base-sums`` wrote them from this run into
+``eco/base-2.4.sha256``:
+
+.. code-block:: text
+
+   c1ec84ac1d43446ae1bb2258aee4124e58187ee277567dbcbffd1e6c48025873  d2d_link/final/d2d_link.def
+   46b2f283f7656bf1e3841e227099fd2c024e25d58523a2e01b40f8aed233b3ae  d2d_link/final/d2d_link.v
+   c3fdd04a5c81bc744cdb437e6c3dd40b691dca71ce3c9b697f2e837d0087da0f  d2d_top/final/d2d_top.def
+   226495d30e83e559915cc597f6ac6d9b67cb60ba08a7b3c7392766476df22be9  d2d_top/final/d2d_top.v
+
 Sign-off at 833 ps
 ------------------
 
