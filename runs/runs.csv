@@ -110,3 +110,5 @@ spare_trial_B83,d2d_top,signoff,18.6,,7.5,0,,37715,e2e5707,spare trial: open row
 spare_trial_B84,d2d_top,grt,,,,2,,,39056dd,spare trial: B83 on partition A65; overflow 2/2/1/1
 spare_trial_B85,d2d_top,signoff,2.2,,7.3,0,,37715,f33d5c9,spare trial: rows 10 um and longer covered; 61 groups on partition A68; overflow 0/0/0/0; setup on fab_wd_valid into the write buffer's occupancy; taken in release 2.4
 spare_trial_B86,d2d_top,grt,,,,1,,,f33d5c9,spare trial: B85 with 6 um soft beside the hub's edges; overflow 0/0/1/0
+release24_link,d2d_link,signoff,49.0,0.0,9.1,0,0,6901,d979e49,release 2.4 at 833 ps: SIGNOFF PASS; 20 spare groups (1.18% of placed cells; farthest cell 16.1 um); no global-route overflow; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
+release24_top,d2d_top,signoff,17.0,0.0,8.1,0,0,37715,d979e49,release 2.4 at 833 ps: SIGNOFF PASS; 62 spare groups (2.69%; farthest 17.0 um); every own check passes incl. the spare check; no global-route overflow; flat +20.6 ps setup and +4.4 ps hold; 909 ps timing run passes
