@@ -17,7 +17,9 @@ Scan shift
 ``scan_in[k]`` to ``scan_out[k]``, through buffers, inverters, scan flops and
 the partition's own chains, and counts the flops and inversions on each. A
 chain that stops, forks or ends at the wrong port fails, and so does a scan
-flop on no chain or a flop without scan.
+flop on no chain or a flop without scan. The spare flops (``spare_NN_dff``,
+D on a tie cell, outputs open) are in no chain by design: the check names
+and counts them as left out and fails on any other plain flop.
 
 It then writes a bench that holds ``scan_en`` high, clocks at 100 MHz and
 shifts a random pattern into every chain at once, with every other input low.
@@ -27,18 +29,20 @@ flop starts unknown. Chain *k* must show its first known bit after exactly
 pattern *L* cycles late, inverted when *L* is odd, because ``SDFH`` has only
 QN. That gives 200 or more checked bits on each chain.
 
-On the final netlists of the release 1.0 run the check gives:
+On the final netlists of the release 2.4 run the check gives:
 
 ========== ===================================== =============================
 level      chains (flops)                        result
 ========== ===================================== =============================
 d2d_link   733, 734, 734, 734                    every bit as shifted in
-d2d_top    1,906, 1,908, 1,909, 1,908, 1,906,    every bit as shifted in
-           1,909, 1,908, 1,909
+d2d_top    1,910, 1,913, 1,912, 1,913, 1,911,    every bit as shifted in
+           1,912, 1,913, 1,913
 ========== ===================================== =============================
 
-All 15,263 scan flops of the top (3,523 of its own and 2,935 in each
-partition) lie on a chain. A copy of the partition's netlist with the scan
+All 15,297 scan flops of the top (3,557 of its own and 2,935 in each
+partition) lie on a chain, and 142 spare flops (62 of the top's, 20 in each
+partition) are left out. In release 1.0 the top's own scan flops were
+3,523. A copy of the partition's netlist with the scan
 input of one flop tied low failed with the chain stopping after 498 flops.
 The kept cases are a two-chain netlist with one scan input cut and one with
 SE tied low, where the trace passes and only the simulation fails.
@@ -76,20 +80,20 @@ Targets
 ``scripts/check_targets.py`` holds one function for each target.
 
 =============== ============================== ================================ =============
-check           reads                          rule                             release 1.0
+check           reads                          rule                             release 2.4
 =============== ============================== ================================ =============
-utilization     the partition's floorplan DEF  standard cells (scan flops,      56.4%
+utilization     the partition's floorplan DEF  standard cells (scan flops,      56.1%
                 after the scan swap, cell      clock gates and taps) over the
                 sizes from the kit's LEF       rows' extent less the SRAMs,
                                                56% to the nearest percent
 channels        the top's DEF and the          a gap between neighbouring       4.032 and
                 partition's LEF                partitions that holds no SRAM    3.984 um
                                                is at most 10 um
-slvt            each level's netlist           SLVT cells at most 32% of the    0% at both
-                                               level's own cells                levels
-ir              ``report.json`` of both        the worst drop of the two        0.38% +
-                levels' sign-off runs          levels adds up to at most 2.5%   1.79% = 2.17%
-cells           both levels' netlists          the top's own cells and four     89,725
+slvt            each level's netlist           SLVT cells at most 32% of the    11.5% and 0%
+                                               level's own cells
+ir              ``report.json`` of both        the worst drop of the two        0.36% +
+                levels' sign-off runs          levels adds up to at most 2.5%   1.92% = 2.28%
+cells           both levels' netlists          the top's own cells and four     90,960
                                                times the partition's, reported
                                                against about 102,000
 =============== ============================== ================================ =============
@@ -100,6 +104,31 @@ would pass. The drop figures are estimates, because the SRAM views are
 typical only and the bumps are assumed. The cell count is not judged,
 because the estimates behind 102,000 are rough. Taps and fillers are not
 counted, since the netlists are written without them.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` reads a level's routed DEF and the kit's LEF and
+finds the spare groups by name (``spare_NN_ROLE``). Each group must hold at
+least two NAND2, two NOR2 and two inverters, an AOI22, an XOR2, a buffer of
+drive 4 or more and a flip-flop, judged by the masters' names, and its own
+tie cells. Every logic input must sit on one of the group's tie nets, the
+flop's clock on a clock net that is not a tie net, and no output may drive
+anything. The ten logic cells of each group must make at least 1% of the
+level's placed cells (taps, fillers and decaps aside), and every other
+standard cell must lie within 20 um, Manhattan, of a group, measured from
+its centre to the centre of the group's outline. Cells in row segments
+shorter than a group (4.644 um) are exempt and listed with their distance.
+No spare may lie in a keep-out: the top's plain channels and the band at the
+partition's replay SRAM foot. ``--report`` and ``--picture`` write the
+spare report and its picture (``runs/d2d_link_spares.rst``,
+``runs/d2d_top_spares.rst``).
+
+``tests/test_spares.py`` builds a small layout from the kit's LEF on which
+the check passes, and bad copies on which it must fail: a group removed, one
+group too far, a group without its XOR2, a spare in a keep-out, an input on
+another group's tie net or on a logic net, a loaded output, a clock on a tie
+net, a weak buffer, and missing or short inputs.
 
 Hand-off views
 --------------
@@ -142,6 +171,7 @@ target                              runs
 ``check-targets``                   every target check (``scripts/checks.mk``),
                                     each even when one before it failed
 ``check-utilization`` and the rest  one target check
+``check-spares``                    the spare check and reports of both levels
 ``test-checks``                     every check on its kept cases
 ``handoff``, ``check-views``        the hand-off views and their check
                                     (``tools/handoff.mk``)

@@ -413,3 +413,11 @@ it belongs to was left as it stands. Only documents changed. The bus plan,
      - Flat timing takes the budgets from ``signoff/d2d_link.toml``.
      - It takes them from ``signoff/d2d_link.ports-GRADE.toml``.
      - the ``--budgets`` default of ``scripts/flat_timing.py``
+
+The reading also found one fault outside the documents, which it left as
+it is: the Python reference model still has 64 filter counters
+(``FILTER_ENTRIES`` in ``model/d2d_model.py``), where the RTL has 128. The
+testbench takes the count from the RTL package, so the bench's checks are
+not affected, but the model's own filter index is not the design's. It is
+listed open in the README. *Project checks*, left out of the reading, was
+brought up to release 2.4 with the spare check.
