@@ -112,3 +112,5 @@ spare_trial_B85,d2d_top,signoff,2.2,,7.3,0,,37715,f33d5c9,spare trial: rows 10 u
 spare_trial_B86,d2d_top,grt,,,,1,,,f33d5c9,spare trial: B85 with 6 um soft beside the hub's edges; overflow 0/0/1/0
 release24_link,d2d_link,signoff,49.0,0.0,9.1,0,0,6901,d979e49,release 2.4 at 833 ps: SIGNOFF PASS; 20 spare groups (1.18% of placed cells; farthest cell 16.1 um); no global-route overflow; drop VDD 0.36% VSS 0.35%; 909 ps timing run passes
 release24_top,d2d_top,signoff,17.0,0.0,8.1,0,0,37715,d979e49,release 2.4 at 833 ps: SIGNOFF PASS; 62 spare groups (2.69%; farthest 17.0 um); every own check passes incl. the spare check; no global-route overflow; flat +20.6 ps setup and +4.4 ps hold; 909 ps timing run passes
+eco_trial_link,d2d_link,signoff,49.0,0.0,9.9,0,0,6901,a9c03c8,metal-only ECO trial on release 2.4 (runs/eco_trial.rst): spare_19_buf ahead of u_read_queue.head0[57]/SI; 0 cells added/removed/moved/resized; 3 nets rerouted; SIGNOFF PASS d2d_link_eco with frozen; top and flat timing pass on its views
+eco_trial_top,d2d_top,signoff,17.0,0.0,8.2,0,0,37715,a9c03c8,metal-only ECO trial on release 2.4: spare_17_buf ahead of u_hub.u_write_buffer.beats_written[3]/SI; 0 cells added/removed/moved/resized; 3 nets rerouted; SIGNOFF PASS d2d_top_eco with frozen
