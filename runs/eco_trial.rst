@@ -16,7 +16,12 @@ The base
 --------
 
 The stage ran in a clone of commit ``a9c03c8`` whose build folder was the
-release run's (``runs/release_2.4.rst``). Both levels' bases matched the
+release run's (``runs/release_2.4.rst``). The steps of ``make eco-trial``
+were run one by one, both levels side by side: ``make eco-metal-d2d_link
+ECO=trial_d2d_link`` and ``make eco-metal-d2d_top ECO=trial_d2d_top``, a
+first sign-off of each variant with ``--record``, ``make
+eco-signoff-LEVEL`` for the second, and ``make eco-top-timing
+ECO=trial_d2d_link``. The whole target was not run in one piece. Both levels' bases matched the
 checksums of ``eco/base-2.4.sha256``:
 
 .. code-block:: text
