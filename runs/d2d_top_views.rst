@@ -52,7 +52,7 @@ parasitics are the SPEF that the view writer extracted, and the clock gate
 enable is not the worst endpoint in either check (setup -158.5 ps). Both
 paths that the view misses pass from the full adder ``FAx1``'s carry output
 CON to its sum output SN, an arc that the library gives besides those from
-the inputs. The timer follows it, in laypnr and in OpenSTA alike (322.3 ps
+the inputs. The timer follows it, in the layout tool and in OpenSTA alike (322.3 ps
 for the same hold arc), but the view writer leaves every path through it
 out. A single adder with a loaded carry shows the same
 (``tools/view_case``, in ``tools/README.rst``): the timer takes 754.7 ps for
