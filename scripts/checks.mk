@@ -53,6 +53,7 @@ check-spares:
 check-spares-d2d_link:
 	$(PYTHON) scripts/check_spares.py $(LINK_DEF) --keepout-tcl flow/d2d_link/foot_band.tcl foot_band \
 	  --report $(SPARES_DIR)/d2d_link_spares.rst --picture $(SPARES_DIR)/d2d_link_spares.png \
+	  --exempt $(SPARES_DIR)/d2d_link_spares_exempt.csv \
 	  $(if $(SPARES_COMMIT),--commit $(SPARES_COMMIT))
 
 # the plain channels are the gaps beside the outer partitions
@@ -60,6 +61,7 @@ check-spares-d2d_top:
 	$(PYTHON) scripts/check_spares.py $(TOP_DEF) --lef $(CHECK_LINK_LEF) \
 	  --channel u_link0,u_link1 --channel u_link2,u_link3 \
 	  --report $(SPARES_DIR)/d2d_top_spares.rst --picture $(SPARES_DIR)/d2d_top_spares.png \
+	  --exempt $(SPARES_DIR)/d2d_top_spares_exempt.csv \
 	  $(if $(SPARES_COMMIT),--commit $(SPARES_COMMIT))
 
 # the checks above and the simulations, each on its bad inputs
