@@ -168,6 +168,33 @@ has no spares, with a swap of a NAND2's two inputs (frozen and equivalence
 passed, 3 nets rerouted). Repeated runs of a patch gave the same final DEF
 and netlist at the pinned 4 threads of the detailed router.
 
+The whole target on the rebuild
+-------------------------------
+
+After the machine was replaced, ``make eco-trial`` ran in one piece (41
+minutes), followed by ``make eco-refusal``, in a fresh clone of commit
+``6ddead6`` whose ``make signoff`` had rebuilt release 2.4 from the RTL
+(``runs/release_2.4.rst``, "Rebuilt on another machine"). Both bases
+matched the release's checksums, and every figure of the trial came out the
+same: the endpoints went from +9.3 to +30.5 ps (partition) and from +11.0
+to +31.9 ps (top) of hold in the stage's timing, each patch touched and
+rerouted 3 nets, and ``frozen`` counted no change. The variants' sign-off
+compared them with the record rows of the first trial:
+
+.. code-block:: text
+
+   SIGNOFF PASS d2d_link_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   flat timing: PASS
+   SIGNOFF PASS d2d_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   [ERROR ECO-0010] refused after the patch: cells added, removed, moved, resized or turned: 1. A metal-only ECO keeps every cell; nothing is written
+   eco: both refusals seen
+
+The worst slacks of the variants are those of the first trial (setup +49.0
+and +17.0 ps, hold +9.9 and +8.2 ps), and flat timing on the patched
+partition again gave +20.7 ps of setup and +4.4 ps of hold. The clone had
+no copy of the locked limits beside it, so the lock check is not applicable
+in these lines (one check fewer than in the first trial's lines above).
+
 Not checked
 -----------
 

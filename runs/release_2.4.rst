@@ -230,7 +230,7 @@ top's skew from 17.4 to 26.7 ps. The spare flops are sinks of the ungated
 tree in every group, also at the partition's corners and along the top's
 south strip and north channel, up to 180 um to either side of the clock pin, and the top
 balances the partitions' registers against the hub's, so the partition's
-longer tree adds to the top's. We read the rise as coming from these sinks;
+longer tree adds to the top's. The rise is read as coming from these sinks;
 no run without them on the same placement was made. The chip's tree must
 allow for the 548 ps (*Barberton-D2D integration notes*, "Timing at the
 ports").
@@ -246,3 +246,33 @@ budget (480.3 ps in release 2.3).
 Not checked in this run: the protocol models (``make model``), which run
 outside CI and sign-off. The metal-only ECO stage and its trial are not part
 of ``make signoff``; they are recorded in ``runs/eco_trial.rst``.
+
+Rebuilt on another machine
+--------------------------
+
+The machine that made the release run was replaced. On its successor (15
+cores, 47 GB), one ``make signoff THREADS=4`` of commit ``6ddead6`` (the
+release's flow and checks, with the later records and the ECO stage) in a
+fresh clone with an empty ``build/`` rebuilt both levels from the RTL in 30
+minutes, and ``make eco-trial`` and ``make eco-refusal`` followed in the
+same clone (``runs/eco_trial.rst``, "The whole target on the rebuild"). The
+final DEF (comment and date lines left out) and the final netlist of both
+levels had the checksums of ``eco/base-2.4.sha256``, so the rebuilt
+databases are release 2.4's:
+
+.. code-block:: text
+
+   SIGNOFF PASS d2d_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS d2d_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   eco: base build/1.2/d2d_link: release 2.4 (checksums of d2d_link's final DEF and netlist match)
+   eco: base build/1.2/d2d_top: release 2.4 (checksums of d2d_top's final DEF and netlist match)
+
+Every own check passed again with the release's figures (the spare check's
+16.065 and 17.037 um, flat timing, the views, the bus plan, scan shift, the
+reset run and both latency runs), and so did ``make timing-1.1`` (+89.2 and
++93.0 ps of setup at 909 ps). Sign-off's worst slacks are the release's:
+setup +49.0 and +17.0 ps, hold +9.1 and +8.1 ps. The clone had no copy of
+the locked limits beside it, so sign-off's lock check had nothing to compare
+there and is not applicable in these lines; ``signoff lock`` in the working
+checkout of the same commit passed (5 locked files unchanged, no pending row
+off the locked list).
