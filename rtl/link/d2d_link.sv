@@ -142,9 +142,10 @@ module d2d_link
     wd_beat <= hub_wd_beat;
   end
 
-  // receive sideband registers, and hold for a PHY down or a disabled link
+  // receive sideband registers, hold for a PHY down and stop for a disabled link
   logic       phy_up;
   logic       hold;
+  logic       stop;
   logic       ack_valid;
   logic [7:0] ack_seq;
   logic       nak_valid;
@@ -162,6 +163,7 @@ module d2d_link
     if (!rst_n) begin
       phy_up <= 1'b0;
       hold <= 1'b1;
+      stop <= 1'b1;
       ack_valid <= 1'b0;
       ack_seq <= 8'd0;
       nak_valid <= 1'b0;
@@ -176,7 +178,8 @@ module d2d_link
       init_ack <= 1'b0;
     end else begin
       phy_up <= rx_phy_up;
-      hold <= !rx_phy_up || !cfg_link_enable;
+      hold <= !rx_phy_up;
+      stop <= !cfg_link_enable;
       ack_valid <= rx_ack_valid;
       ack_seq <= rx_ack_seq;
       nak_valid <= rx_nak_valid;
@@ -193,8 +196,11 @@ module d2d_link
   end
 
   // link restart
-  // Acknowledges, NAKs and credit returns count only once the far side has
-  // answered the init flits.
+  // The restart ends, with the link enabled, on the far side's answer to an
+  // init flit (an init flit with its NAK bit, which raises init_ack) or on any
+  // data or control flit of the far side, which it sends only once its own
+  // restart has ended. Acknowledges, NAKs and credit returns count only after
+  // that edge.
   logic       link_ready;
   logic [2:0] vc0_return;
   logic [2:0] vc1_return;
@@ -202,7 +208,7 @@ module d2d_link
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_ready <= 1'b0;
-    end else if (init_ack) begin
+    end else if (!stop && (init_ack || ack_valid || nak_valid)) begin
       link_ready <= 1'b1;
     end
   end
@@ -334,13 +340,14 @@ module d2d_link
   logic       keep_alive;
   logic       read_enable;
   logic [5:0] read_addr;
-  logic       replay_valid;
+  logic       replay_offer;
   logic [1:0] replay_beat;
 
   d2d_link_retry u_retry (
     .clk          (clk),
     .rst_n        (rst_n),
     .link_ready   (link_ready),
+    .stop         (stop),
     .ack_valid    (ack_valid),
     .ack_seq      (ack_seq),
     .nak_valid    (nak_valid),
@@ -354,7 +361,7 @@ module d2d_link
     .keep_alive   (keep_alive),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
-    .replay_valid (replay_valid),
+    .replay_offer (replay_offer),
     .replay_beat  (replay_beat)
   );
 
@@ -363,6 +370,7 @@ module d2d_link
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .hold          (hold),
+    .stop          (stop),
     .link_ready    (link_ready),
     .nak_arrived   (link_ready && nak_valid),
     .beat_valid    (beat_valid),
@@ -374,7 +382,7 @@ module d2d_link
     .replay_busy   (replay_busy),
     .read_enable   (read_enable),
     .read_addr     (read_addr),
-    .replay_valid  (replay_valid),
+    .replay_offer  (replay_offer),
     .replay_beat   (replay_beat),
     .keep_alive    (keep_alive),
     .sent_new_flit (sent_new_flit),

@@ -1,9 +1,12 @@
 // Go-back-N control: acknowledge window, NAK and timer replay requests, the
 // keep-alive and the replay reader. A request waits while a new flit is still
 // going out, because that flit is finished first. The reader then fetches one
-// stored beat per cycle up to the last flit sent, fetches a beat again if the
-// transmit register was held when it arrived, and takes a later request at its
-// next flit boundary.
+// stored beat per cycle up to the last flit sent, and fetches a beat again if
+// the transmit register was held when it arrived. A later request is taken at
+// the next flit boundary: a stored beat 0 that has not left yet is dropped for
+// it, so the flit on the port is finished and the requested one follows. A
+// stored beat 0 does not leave in the cycle after a NAK is taken, nor while the
+// link is disabled.
 module d2d_link_retry
   import d2d_pkg::*;
 (
@@ -11,6 +14,7 @@ module d2d_link_retry
   input  logic       rst_n,
 
   input  logic       link_ready,
+  input  logic       stop,
   input  logic       ack_valid,
   input  logic [7:0] ack_seq,
   input  logic       nak_valid,
@@ -29,7 +33,7 @@ module d2d_link_retry
   // replay SRAM reads
   output logic       read_enable,
   output logic [5:0] read_addr,
-  output logic       replay_valid,
+  output logic       replay_offer,
   output logic [1:0] replay_beat
 );
 
@@ -40,6 +44,7 @@ module d2d_link_retry
   logic [7:0] pointer_seq;
   logic [1:0] pointer_beat;
   logic [9:0] timer;
+  logic       replay_valid;
 
   // acknowledge and NAK, each checked against the flits outstanding
   // A NAK naming the next new flit is an acknowledge of every flit sent.
@@ -63,11 +68,12 @@ module d2d_link_retry
     release_seq = ack_taken ? ack_seq + 8'd1 : nak_seq;
   end
 
-  // The timer runs whenever the link is up. It restarts on every acknowledge or
-  // NAK, and when a flit goes out with none outstanding, so a replay always
-  // waits the full time for its oldest flit.
+  // The timer runs from the end of the link restart. It restarts on every
+  // acknowledge or NAK that is taken, and when a data flit goes out with none
+  // outstanding, so a replay always waits the full time for its oldest flit.
+  // An ignored acknowledge or NAK leaves it running.
   always_comb begin
-    timer_restart = ack_valid || nak_valid || (sent_new_flit && outstanding == 8'd0);
+    timer_restart = release_taken || (sent_new_flit && outstanding == 8'd0);
     timer_run = link_ready && !timer_restart;
     timer_fire = timer_run && timer == 10'(REPLAY_TIMEOUT_CYCLES - 1);
     timer_replay = timer_fire && outstanding != 8'd0;
@@ -91,6 +97,9 @@ module d2d_link_retry
   end
 
   // replay reader
+  logic       start_blocked;
+  logic       discard;
+  logic       offer;
   logic       deliver;
   logic [7:0] advanced_seq;
   logic [1:0] advanced_beat;
@@ -106,10 +115,13 @@ module d2d_link_retry
   // A request whose flits have all been acknowledged meanwhile names next_seq,
   // and is dropped instead of read.
   always_comb begin
-    deliver = replay_valid && !hold;
+    request_empty = request_seq == next_seq;
+    start_blocked = pointer_beat == 2'd0 && (stop || (link_ready && nak_valid));
+    discard = active && request && !request_empty && pointer_beat == 2'd0;
+    offer = replay_valid && !start_blocked && !discard;
+    deliver = offer && !hold;
     advanced_beat = pointer_beat + 2'(deliver);
     advanced_seq = pointer_seq + 8'(deliver && pointer_beat == 2'd3);
-    request_empty = request_seq == next_seq;
     begin_replay = !active && request && !request_empty && !new_flit_open;
     jump = active && request && !request_empty && advanced_beat == 2'd0;
     finish = active && advanced_beat == 2'd0 && (request ? request_empty : advanced_seq == next_seq);
@@ -156,6 +168,7 @@ module d2d_link_retry
     end
   end
 
+  assign replay_offer = offer;
   assign replay_beat = pointer_beat;
   assign replay_busy = request || active;
 

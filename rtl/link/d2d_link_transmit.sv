@@ -1,9 +1,11 @@
 // Transmit register, replay SRAM and control flits. Each cycle the register
 // takes the next beat of the flit in progress, or else starts a replayed flit,
 // a new data flit or a control flit, in that order, and a control flit also
-// gives way to a data flit part of the way through. Beats are stored for replay
-// without the acknowledge, NAK and credit fields, which are filled in as a beat
-// leaves, so a replayed flit carries current ones. The stored trailer keeps the
+// gives way to a data flit part of the way through. A PHY down (hold) pauses
+// the flit in progress, and a disabled link (stop) only keeps a flit from
+// starting. Beats are stored for replay without the acknowledge, NAK and credit
+// fields, which are filled in as a beat leaves, so a replayed flit carries
+// current ones. The stored trailer keeps the
 // payload CRC, and the port adds the share of the fields to it.
 module d2d_link_transmit
   import d2d_pkg::*;
@@ -13,6 +15,7 @@ module d2d_link_transmit
   input  logic         scan_en,
 
   input  logic         hold,
+  input  logic         stop,
   input  logic         link_ready,
   input  logic         nak_arrived,
 
@@ -28,7 +31,7 @@ module d2d_link_transmit
   input  logic         replay_busy,
   input  logic         read_enable,
   input  logic [5:0]   read_addr,
-  input  logic         replay_valid,
+  input  logic         replay_offer,
   input  logic [1:0]   replay_beat,
   input  logic         keep_alive,
   output logic         sent_new_flit,
@@ -58,14 +61,15 @@ module d2d_link_transmit
 
   // fields owed to the reverse link
   logic [7:0]   ack_value;
+  logic         ack_owed;
   logic         nak_owed;
   logic [7:0]   vc0_total;
   logic [7:0]   vc1_total;
-  logic [7:0]   ack_sent;
   logic [7:0]   vc0_sent;
   logic [7:0]   vc1_sent;
   logic [7:0]   flit_ack;
   logic         flit_nak;
+  logic         ack_again;
   logic         nak_again;
   logic         refresh;
   logic         owed;
@@ -80,9 +84,9 @@ module d2d_link_transmit
   logic         control_init;
 
   always_comb begin
-    freeze = replay_busy || nak_arrived;
+    freeze = replay_busy || nak_arrived || stop;
     take_new = !hold && beat_valid && (open_new || (beat_start && !freeze && !open_replay));
-    take_replay = !hold && replay_valid;
+    take_replay = !hold && replay_offer;
     take_control = !hold && !take_new && !take_replay
       && (open_control || (!open_new && !open_replay && !freeze && (owed || !link_ready)));
     take = take_new || take_replay || take_control;
@@ -233,12 +237,14 @@ module d2d_link_transmit
   end
 
   // owed fields: a flit carries them only once its trailer has gone
-  // A keep-alive owes the fields as they are, in case the flit that last
-  // carried them was lost, until the next flit of any kind completes.
+  // Every acknowledge from this die's receiver is owed, a repeated one too. A
+  // keep-alive owes the fields as they are, in case the flit that last carried
+  // them was lost, until the next flit of any kind completes.
   logic       flit_done;
   logic [7:0] ack_value_next;
   logic [7:0] vc0_total_next;
   logic [7:0] vc1_total_next;
+  logic       ack_owed_done;
   logic       nak_owed_kept;
   logic       nak_owed_done;
   logic       owed_kept;
@@ -250,11 +256,12 @@ module d2d_link_transmit
     ack_value_next = rev_ack_valid ? rev_ack_seq : ack_value;
     vc0_total_next = vc0_total + 8'(rev_vc0_credit);
     vc1_total_next = vc1_total + 8'(rev_vc1_credit);
+    ack_owed_done = rev_ack_valid || ack_again;
     nak_owed_kept = nak_owed || rev_nak;
     nak_owed_done = rev_nak || (nak_owed && !(flit_nak && !nak_again));
-    owed_kept = nak_owed_kept || keep_alive || refresh || ack_value_next != ack_sent
+    owed_kept = nak_owed_kept || keep_alive || refresh || ack_owed || rev_ack_valid
       || vc0_total_next != vc0_sent || vc1_total_next != vc1_sent;
-    owed_done = nak_owed_done || keep_alive || ack_value_next != flit_ack
+    owed_done = nak_owed_done || keep_alive || ack_owed_done
       || rev_vc0_credit != 3'd0 || rev_vc1_credit != 3'd0;
   end
 
@@ -263,14 +270,15 @@ module d2d_link_transmit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_value <= 8'hFF;
+      ack_owed <= 1'b0;
       nak_owed <= 1'b0;
       vc0_total <= 8'd0;
       vc1_total <= 8'd0;
-      ack_sent <= 8'hFF;
       vc0_sent <= 8'd0;
       vc1_sent <= 8'd0;
       flit_ack <= 8'hFF;
       flit_nak <= 1'b0;
+      ack_again <= 1'b0;
       nak_again <= 1'b0;
       refresh <= 1'b0;
       owed <= 1'b0;
@@ -280,21 +288,24 @@ module d2d_link_transmit
       vc1_total <= vc1_total_next;
       refresh <= keep_alive || (refresh && !flit_done);
       if (flit_done) begin
+        ack_owed <= ack_owed_done;
         nak_owed <= nak_owed_done;
-        ack_sent <= flit_ack;
         vc0_sent <= vc0_total;
         vc1_sent <= vc1_total;
         owed <= owed_done;
       end else begin
+        ack_owed <= ack_owed || rev_ack_valid;
         nak_owed <= nak_owed_kept;
         owed <= owed_kept;
       end
       if (take && beat == 2'd0) begin
         flit_ack <= ack_value;
         flit_nak <= nak_owed;
+        ack_again <= rev_ack_valid;
         nak_again <= rev_nak;
-      end else if (rev_nak) begin
-        nak_again <= 1'b1;
+      end else begin
+        ack_again <= ack_again || rev_ack_valid;
+        nak_again <= nak_again || rev_nak;
       end
     end
   end
