@@ -145,9 +145,10 @@ to T4, which are fixed in the documents.
        are read from the flit stored 16 numbers earlier, and the mixed flit
        passes the far side's check with its new CRC.
      - high
-     - A NAK no longer aborts. The flit in progress is finished and stored,
-       then the replay starts from the named flit. The first replayed beat
-       still leaves within 5 cycles.
+     - A NAK no longer aborts. The flit in progress is finished, and stored
+       if it is new, and the named flit follows with no flit between, also
+       during a replay. The first replayed beat still leaves within 5
+       cycles.
      - ``test=nak``, Murphi packer pipeline model, Murphi message model
    * - S2
      - A write's header leaves the far side's VC1 buffer while the far side
@@ -185,8 +186,10 @@ to T4, which are fixed in the documents.
        pending and the idle bit stays low.
      - high
      - A replay timer of 1024 cycles replays from the oldest unacknowledged
-       flit when no acknowledge or NAK arrives, and sets the link error
-       status. Receivers discard duplicates and acknowledge them again.
+       flit when no acknowledge or NAK is taken, and sets the link error
+       status. An acknowledge or NAK that is ignored, such as a repeated
+       acknowledge in the far side's keep-alives, leaves it running.
+       Receivers discard duplicates and acknowledge them again.
      - ``test=timer``, Murphi message model
    * - S6
      - ``rst_n`` is asserted in mid-traffic. The partition restarts at
@@ -195,11 +198,12 @@ to T4, which are fixed in the documents.
        from before the reset are still arriving. The far side drops each new
        flit or its buffer overflows.
      - high
-     - After ``rst_n`` the partition sends init control flits until
-       ``rx_init_ack``, ignoring old acknowledges, NAKs and credit returns and
-       sending no payload. A reset of the far die alone is out of scope,
-       because both dies of a link are reset together, and it is listed as a
-       limitation.
+     - After ``rst_n``, once enabled, the partition sends init control flits
+       until the far side answers one (``rx_init_ack``) or sends an
+       acknowledge or NAK, ignoring old acknowledges, NAKs and credit returns
+       up to that edge and sending no payload. A reset of the far die alone
+       is out of scope, because both dies of a link are reset together, and
+       it is listed as a limitation.
      - ``test=resets``
    * - T1
      - A map read drives the map SRAM's address from ``ahb_haddr`` on the edge

@@ -59,7 +59,8 @@ Link PHY and receive sideband
 Each link transmits one 256-bit beat per cycle on ``lnkN_tx_data`` with
 ``lnkN_tx_valid``, and ``lnkN_tx_sof`` on the first beat of a flit. The PHY
 serializes each beat and must take each beat that is offered while
-``lnkN_rx_phy_up`` is high, because the block has no ready input on the link.
+``lnkN_rx_phy_up`` is high, and also the one launched at the edge that first
+samples it low, because the block has no ready input on the link.
 
 The receive sideband is driven partly by the PHY and partly by this die's
 receiver of the link, which is outside the block. The table gives the
@@ -69,13 +70,13 @@ signals without their ``lnkN_`` prefix.
 signals                                      driven by           duty
 ============================================ =================== =========================================================
 ``rx_phy_up``                                PHY                 high while beats can be sent
-``rx_ack_valid``, ``rx_ack_seq``             this die's receiver the acknowledge field of each good far-side flit 
-``rx_nak_valid``, ``rx_nak_seq``             this die's receiver the NAK field of each good far-side flit 
+``rx_ack_valid``, ``rx_ack_seq``             this die's receiver the acknowledge field of each good far-side data or control flit
+``rx_nak_valid``, ``rx_nak_seq``             this die's receiver the NAK field of each good far-side data or control flit
 ``rx_vc0_credit``, ``rx_vc1_credit``         this die's receiver the increase of the far side's cumulative credit counts
-``rx_rev_ack_valid``, ``rx_rev_ack_seq``     this die's receiver the last far-side flit it received in order
-``rx_rev_nak``                               this die's receiver a far-side flit was lost or had a bad CRC
+``rx_rev_ack_valid``, ``rx_rev_ack_seq``     this die's receiver the last far-side flit received in order, again for a repeat
+``rx_rev_nak``                               this die's receiver a far-side flit was lost or had a bad CRC, or an init flit arrived
 ``rx_rev_vc0_credit``, ``rx_rev_vc1_credit`` this die's receiver slots freed in its own buffers in this cycle
-``rx_init_ack``                              this die's receiver the far side has restarted after this side's init flits
+``rx_init_ack``                              this die's receiver an init flit with the NAK bit arrived: the far side has restarted after this side's init flits
 ============================================ =================== =========================================================
 
 The credit fields in a trailer are cumulative counts modulo 256, while the
@@ -106,8 +107,14 @@ short, it must:
 * send acknowledges, NAKs and credit returns back in its own flits, using a
   control flit when it has no data flit to start,
 * on an init flit with a good CRC, set its next expected sequence number to
-  0, empty its receive buffers for the link and answer so that this die's
-  receiver raises ``rx_init_ack``.
+  0, empty its receive buffers for the link and ask its own side for a NAK,
+  so that the next flit back, an init flit or not, carries the NAK bit,
+* take no field from an init flit, and until the first init flit with a
+  good CRC after ``rst_n`` take no other flit and ask for no NAK,
+* send no init flit after its own restart has ended, until ``rst_n``.
+
+This die's receiver has the same duties, and it raises ``rx_init_ack`` only
+for an init flit with the NAK bit set and a good CRC.
 
 Round trips
 ~~~~~~~~~~~
@@ -119,9 +126,9 @@ link has 64 credits per VC. With writes spread over four links at the
 block's full write rate each link sends about 1.1 VC1 slots per cycle, so a
 VC1 credit must come back within about 57 cycles of its slot leaving. One
 link running full flits on one VC would need about 18 cycles. The replay
-timer fires after 1024 cycles without an acknowledge or NAK, so a round trip
-must always stay well below that. The PHY latency is not known to us, and the
-chip team should check these figures against it.
+timer fires after 1024 cycles in which no acknowledge or NAK is taken, so a
+round trip must always stay well below that. The PHY latency is not known to
+us, and the chip team should check these figures against it.
 
 Power and bumps
 ~~~~~~~~~~~~~~~
@@ -173,13 +180,16 @@ write's data phase cancels the write, while a write already in its last
 cycle completes. The interface specification, section "Registers", gives
 every edge.
 
-To change a map entry or clear a link enable, software first stops the
-fabric from sending writes to the regions concerned, then waits until
-``STATUS.idle`` reads 1, makes the change and lets the traffic resume. A
-change made while writes are pending can send two requests for one line to
-two links. Note that a link with its enable low also stops sending
-acknowledges and credits for the far side's traffic, so a link should be
-disabled on both dies together.
+To change a map entry or a link enable, set or clear, software first stops
+the fabric from sending writes to the regions concerned, then waits until
+``STATUS.idle`` has read 1 since the last of them, makes the change and lets
+the writes resume. For an enable, the regions concerned are all those whose
+entry allows that link. Reads may go on during the change. A change made
+while writes are pending could let a read pass a pending write on another
+link. A request held with ``no_link`` may be released by such a change when
+no write was sent ahead of it since ``idle`` last read 1. Note that a link
+with its enable low also stops sending acknowledges and credits for the far
+side's traffic, so a link should be disabled on both dies together.
 
 
 What the block delivers

@@ -105,19 +105,21 @@ that it is high.
 ====================== ===== ===================================================
 port                   width description
 ====================== ===== ===================================================
-lnkN_rx_phy_up         1     the PHY is up; no beat is sent while it is low
+lnkN_rx_phy_up         1     the PHY is up. A beat can still be launched at the
+                             edge that first samples it low, and none after it
+                             until it is sampled high again
 lnkN_rx_ack_valid      1     the far side acknowledges flits up to ``ack_seq``
 lnkN_rx_ack_seq        8     sequence number of the last flit acknowledged
 lnkN_rx_nak_valid      1     the far side asks for a replay from ``nak_seq``
 lnkN_rx_nak_seq        8     first flit to resend; flits before it are acknowledged
 lnkN_rx_vc0_credit     3     VC0 slots freed at the far side in this cycle, 0 to 4
 lnkN_rx_vc1_credit     3     VC1 slots freed at the far side in this cycle, 0 to 4
-lnkN_rx_rev_ack_valid  1     this die's receiver has a new acknowledge to send
+lnkN_rx_rev_ack_valid  1     this die's receiver has an acknowledge to send, new or repeated
 lnkN_rx_rev_ack_seq    8     last flit received in order from the far side
 lnkN_rx_rev_nak        1     this die's receiver asks for a NAK to be sent
 lnkN_rx_rev_vc0_credit 3     VC0 slots freed in this die's receiver, 0 to 4
 lnkN_rx_rev_vc1_credit 3     VC1 slots freed in this die's receiver, 0 to 4
-lnkN_rx_init_ack       1     the far side has restarted after this side's init flits
+lnkN_rx_init_ack       1     the far side has answered this side's init flits (see Link restart)
 ====================== ===== ===================================================
 
 Operation
@@ -165,9 +167,10 @@ Latency and throughput
 Request latency is counted in clock edges from the edge at which the fabric
 port takes the request (edge 0) to the edge that launches the beat holding
 its slot on ``lnkN_tx_data``, with queues empty, link credits available, the
-replay window not full and no map access in flight. For a write, the slot is its request slot, and both
-data beats must already be in the write buffer when the request is taken. A
-control flit in progress does not delay the request, because it is cut short.
+replay window not full and no map access in flight. For a write, the slot is
+its request slot, and a write whose two data beats were taken no later than
+its request leaves at the same edge as a read. A control flit in progress
+does not delay the request, because it is cut short.
 
 ============ ============================ =========================
 link         edge of the beat on the port limit
@@ -205,7 +208,8 @@ Header (flit slot 0):
 bits    field
 ======= =====================================================================
 7:0     sequence number of this flit (0 in a control flit)
-15:8    acknowledge: last flit received in order on the reverse link
+15:8    acknowledge: last flit received in order on the reverse link (255
+        until the first flit is received in order)
 16      NAK: the far side must resend from acknowledge + 1
 17      control flit: no sequence number, no payload, never stored for replay
 18      init: link restart after ``rst_n`` (control flits only)
@@ -256,16 +260,18 @@ stored in the replay buffer as it is sent.
   finished, then flits N onwards are sent again from the replay buffer, in
   order, then new flits follow. A flit still being granted or assembled is
   held and sent after the replay under its own sequence number. A control
-  flit is cut by the replay like any other flit. The first replayed beat leaves at most 5 cycles after the
-  edge at which the sideband register takes the NAK.
+  flit in progress may be finished or cut short by the replay. The first
+  replayed beat leaves at most 5 cycles after the edge at which the sideband
+  register takes the NAK.
 * A replayed flit carries the current acknowledge, NAK and credit fields, not
   those it had when first sent, and its CRC is computed again. The payload,
   valid mask and sequence number are as first sent.
-* The replay timer runs while the link is up. It restarts on every
-  acknowledge or NAK that arrives, and when a flit is sent with none
-  outstanding. If it reaches 1024 cycles with flits unacknowledged, the
-  partition replays from the oldest unacknowledged flit, as if a NAK for it
-  had arrived, and sets the link error status.
+* The replay timer runs from the end of the link restart, also while the PHY
+  is down or the link is disabled. It restarts on every acknowledge or NAK
+  that is taken, and when a data flit is sent with none outstanding. If it
+  reaches 1024 cycles with flits unacknowledged, the partition replays from
+  the oldest unacknowledged flit, as if a NAK for it had arrived, and sets
+  the link error status.
 * An acknowledge for a flit that is not outstanding is ignored. A NAK naming
   the next new flit carries an acknowledge of every flit before it, which is
   taken; only the replay is skipped. Any other NAK for a flit that is not
@@ -292,8 +298,9 @@ all-zero valid mask. It is sent when an acknowledge, a NAK or a credit return is
 owed to the reverse link and no data flit can start: the queues are empty, the
 link credits are exhausted, or the replay window is full. A payload slot that
 becomes ready while a control flit is going out cuts it short, and the data
-flit starts with ``sof`` in the next cycle. The owed fields then stay owed until
-a flit that carries them is complete.
+flit starts with ``sof`` in the next cycle. A control flit paused by the PHY
+can still be cut short when it rises. The owed fields then stay owed until a
+flit that carries them is complete.
 
 Link credits are counted in slots for each VC. The receiver turns the
 cumulative counts of the trailer into sideband pulses of at most four slots a
@@ -301,24 +308,41 @@ cycle, spreading a larger difference over later cycles. The partition starts wit
 each after the link restart. A slot sent on VC0 or VC1 takes a credit of its VC,
 and ``rx_vc0_credit`` and ``rx_vc1_credit`` give them back in the order the slots
 were sent. A replayed slot takes no new credit. A write header is granted only
-when nine VC1 credits are free and both of its data beats are in the write data
-queue.
+when nine VC1 credits are free and its first data beat is at the queue head
+and the second arrives by the grant edge.
 
-Nothing is sent while ``rx_phy_up`` is low, and the flit in progress when it
-falls is finished when it rises again.
+No beat is launched after the edge that first samples ``rx_phy_up`` low, and
+the flit in progress when it falls is finished when it rises again.
 
 Link restart
 ~~~~~~~~~~~~
 
-After ``rst_n`` the partition sends init control flits (bits 17 and 18 set)
-back to back. The far side, on an init flit with a good CRC, sets its next
-expected sequence number to 0, empties its receive buffers for this link and
-answers with an init control flit of its own. This die's receiver pulses
-``rx_init_ack`` when that flit arrives with a good CRC. Until then the partition ignores acknowledges,
-NAKs and credit returns, and sends no data flit. The link is up, as the status
-shows, once ``rx_init_ack`` has been seen and ``rx_phy_up`` is high. A reset of
-the far die alone is not handled: the processor's reset controller resets both
-dies of a link together.
+After ``rst_n``, once the link is enabled, the partition sends init control
+flits (bits 17 and 18 set) back to back. Like every flit they carry the
+current acknowledge, NAK and credit fields. On an init flit with a good CRC a
+receiver sets its next expected sequence number to 0, empties its receive
+buffers for the link and asks for a NAK (``rx_rev_nak`` on this die), so the
+next flit back carries the NAK bit. An init flit with the NAK bit set is
+therefore an answer: the receiver of its sender has restarted after an init
+flit of this side. This die's receiver pulses ``rx_init_ack`` when such an
+answer arrives with a good CRC. It takes no acknowledge, NAK or credit field
+from an init flit, and until the first init flit with a good CRC after
+``rst_n`` it takes no other flit and asks for no NAK.
+
+The restart ends at the first edge, with the link enabled, that takes
+``rx_init_ack``, ``rx_ack_valid`` or ``rx_nak_valid``: an answer, or a data or
+control flit, which the far side sends only once its own restart has ended.
+Up to and including that edge the partition ignores acknowledges, NAKs and
+credit returns and sends no data flit, and these signals don't end the
+restart while the link is disabled. The ``rx_rev_`` signals are taken at any
+time. After the restart the partition sends no init flit until ``rst_n``. An
+init flit that the far side still sends is answered by the NAK in this side's
+next data or control flit, which ends the far side's restart. So the restart
+completes on both sides whichever side is enabled first, however far apart the
+enables are, and a lost init flit or answer costs only a resend. The link is
+up, as the status shows, once the restart has ended and ``rx_phy_up`` is high.
+A reset of the far die alone is not handled: the processor's reset controller
+resets both dies of a link together.
 
 Write release
 ~~~~~~~~~~~~~
@@ -335,15 +359,22 @@ Link enable and status
 
 ``cfg_link_enable`` low holds a partition idle: it sends no flit of any kind,
 and the hub sends it no new request. The link restart starts only once the link
-is enabled. A flit in progress when the enable falls is finished first, and
-clearing and setting the enable again without ``rst_n`` resumes the link where
-it stopped, as when the PHY goes down and up. A disabled link returns no
+is enabled. A flit in progress when the enable falls is finished first. A
+flit can still start at the edge that first samples the enable low, and none
+after it until it is sampled high again. Clearing and setting the enable
+again without ``rst_n`` resumes the link where it stopped. A disabled link returns no
 acknowledges to the far side either, so a link should be disabled on both dies
-together. Software must not clear an enable, or
-change a map entry, while the status shows writes pending (``idle`` = 0),
-because requests to one line could then leave on two links. A link that goes
-down and stays down stops every link once its credits run out, because dispatch
-is in order. ``rst_n`` is the recovery.
+together.
+
+Software must not set or clear an enable, or change a map entry, until writes
+to the regions concerned have stopped and ``STATUS.idle`` has read 1 since the
+last of them, because a read could otherwise pass a pending write on another
+link. For an enable, the regions concerned are all those whose entry allows
+that link. Reads may go on during the change. A request held with
+``no_link`` may be released by such a change when no write was sent ahead of
+it since ``idle`` last read 1. A link that goes down and stays down stops
+every link once its credits run out, because dispatch is in order. ``rst_n``
+is the recovery.
 
 Ordering outcomes
 ~~~~~~~~~~~~~~~~~
@@ -390,8 +421,9 @@ bits   name           description
 ====== ============== =====================================================
 0      idle           no write pending in the filter and no request in the
                       hub's pipeline
-1      no_link        sticky: a request found no allowed and enabled link;
-                      write 1 to clear
+1      no_link        sticky: set in every cycle in which a request is held
+                      with no allowed and enabled link, so a write of 1
+                      clears it only once no such request is held
 7:4    link_up        per link: restart done and PHY up
 11:8   replay_active  per link: a replay is in progress
 15:12  link_error     per link: the replay timer has fired since reset (sticky)
@@ -440,16 +472,19 @@ event                            outcome
                                  Requests and data in the design are lost. Map
                                  contents and MAP_HIGH are kept. Every AHB
                                  access gets an ERROR response
-first cycles after ``rst_n``     the fabric port stays not ready, and AHB
-(at the port)                    accesses get ERROR, until the second pipeline
-                                 stage has left reset (two edges after
-                                 ``rst_n`` rises). Requests are then taken, and
-                                 wait in the partition queues until their link
-                                 has restarted (Link restart)
+first cycles after ``rst_n``     with R the first edge that samples ``rst_n``
+(at the port)                    high, an AHB-Lite address phase that ends at
+                                 R+1 or earlier gets ERROR, one that ends at
+                                 R+2 or later is served, and the fabric port
+                                 takes its first transfer at R+3. Requests
+                                 then wait in the partition queues until their
+                                 link has restarted (Link restart)
 ``hresetn`` low                  AHB transfer state resets: ``hreadyout`` high,
-                                 ``hresp`` OKAY, no transfer is taken. The
-                                 request path, LINK_EN, STATUS and the map are
-                                 unchanged, and traffic continues
+                                 ``hresp`` OKAY, no transfer is taken. A
+                                 register write whose data phase ends at the
+                                 edge that samples ``hresetn`` low is taken.
+                                 The request path, LINK_EN, STATUS and the map
+                                 are unchanged, and traffic continues
 ``hresetn`` low in a map access  a map write is cancelled by ``hresetn`` low
 (edges as in Registers)          between E0 and E1. The SRAM is then not
                                  written, and the request path loses no cycle.
@@ -474,7 +509,9 @@ region                              by the old entry, and every later one by
                                     the new entry. At E2 the request in lookup
                                     and the queued requests take the new link
                                     mask while dispatch holds, and the request
-                                    in ingress reads the SRAM after E2
+                                    in ingress reads the SRAM after E2. A
+                                    request taken at E0 meets no SRAM edge of
+                                    the write and goes by the new entry
 AHB map read and requests           the read takes the SRAM at E1, and the
                                     request in ingress moves to lookup one
                                     cycle later
@@ -489,6 +526,8 @@ credits at zero on a VC             that VC's slots wait; the other VC goes on
 window full                         no new data flit; control flits carry owed
                                     acknowledges, NAKs and credits
 no allowed and enabled link         request held at dispatch, no_link set
+write of 1 to no_link in a cycle    the bit stays set, because setting wins
+that holds a request with no link   over clearing
 =================================== ===========================================
 
 Partition ports
@@ -515,8 +554,8 @@ tx_*, rx_*                                south link port, as the top's link N p
 
 A write's header comes with ``hub_req_valid`` and class 1. Its two data beats
 come with ``hub_wd_valid``, in order: beat 0 in the same cycle as the header and
-beat 1 in the next cycle. A write on an outer link then leaves at edge 11, the
-limit, because its header waits at the queue head for beat 1.
+beat 1 in the next cycle. The header is granted as beat 1 reaches the queue
+head on the grant edge, so the write leaves at the same edge as a read.
 
 The station carries ``ftin_*`` to ``ftout_*`` and back with one register stage
 each way. Its payload registers load only when their valid bit is

@@ -192,16 +192,15 @@ A read therefore leaves at edge 9 on an inner link and edge 10 on an outer
 link, one edge inside the limit. A stage added anywhere on this path must be
 paid for by removing another.
 
-A write can need one more edge. Its header is granted only when both data
-beats are in the partition's write data queue, and the hub can send the first
-beat with the header but the second only in the next cycle, because the write
-buffer's read port gives one beat per cycle. When the second beat reaches the
-queue head one edge after the header, the header is granted at edge 8 on an
-inner link and leaves at edge 10, and at edge 11 on an outer link. That meets
-the limit with no margin, so the hub must send the first beat with the header
-whenever the buffer's read port is free. This assumes that both beats were
-accepted no later than the request. A write whose data arrives later waits
-for it, which is outside the measured case.
+A write's header is granted once its first data beat is at the head of the
+partition's write data queue and the second arrives by the grant edge. The
+hub sends the first beat with the header, because the write buffer reads it
+ahead of dispatch, but the second only in the next cycle, because the read
+port gives one beat per cycle. The second beat therefore reaches the queue
+head on the header's grant edge (7 on an inner link, 8 on an outer one), and
+a write whose two beats were accepted no later than its request leaves at
+the same edge as a read, 9 on an inner link and 10 on an outer one. A write
+whose data arrives later waits for it, which is outside the measured case.
 
 When a control flit is going out and a payload slot is granted, the control
 flit is cut short and the data flit starts with ``sof`` on the next beat. The
@@ -310,8 +309,10 @@ stated as seen at the ports in the interface specification, sections "Link
 protocol" and "Link restart".
 
 NAK finishes the flit in progress
-  A NAK no longer aborts the flit being sent. That flit is finished and
-  stored, and then flits are replayed in order from the one the NAK names.
+  A NAK no longer aborts the flit being sent. That flit is finished, and
+  stored if it is new, and the flit the NAK names follows with no flit
+  between, also when the NAK arrives during a replay. A replayed beat 0 that
+  has been read but has not left is dropped for the new replay.
   Aborting lost the slots already granted into the flit, because their queue
   entries and credits were gone, and a flit stored in part could be read back
   with beats from the flit stored 16 sequence numbers earlier. Since a
@@ -349,29 +350,42 @@ Control flits whenever something is owed
   Control flits have no sequence number and are not stored for replay.
 
 Replay timer
-  When 1024 cycles pass with flits unacknowledged and no acknowledge or NAK
-  arrives, the partition replays from the oldest unacknowledged flit and sets
+  When 1024 cycles pass with flits unacknowledged and no acknowledge or NAK is
+  taken, the partition replays from the oldest unacknowledged flit and sets
   its ``link_error`` status bit. Without it one corrupted control flit
-  carrying the only NAK or acknowledge could hang the link. The receiver
-  discards a repeated data flit and acknowledges it again. 1024 cycles is
-  about 0.93 us. That bounds the cost of a lost acknowledge, and it stays far
-  above the acknowledge round trip that the link needs for full rate anyway.
+  carrying the only NAK or acknowledge could hang the link. An acknowledge or
+  NAK that is ignored, such as a repeated acknowledge, leaves the timer
+  running, so a lost NAK is recovered even while the far side keeps sending.
+  The receiver discards a repeated data flit and acknowledges it again. 1024
+  cycles is about 0.93 us. That bounds the cost of a lost acknowledge, and it
+  stays far above the acknowledge round trip that the link needs for full rate
+  anyway.
 
 Link restart
-  After ``rst_n`` the partition sends init control flits back to back until
-  ``rx_init_ack`` is seen. Until then it ignores acknowledges, NAKs and credit
-  returns, which may still be in flight from before the reset, and sends no
-  payload. The far side, on an init flit, restarts its expected sequence
-  number at 0 and empties its receive buffers for the link. Without the
-  restart the two ends disagreed on sequence numbers and credits after
-  ``rst_n``. The restart begins once the partition's link enable is set,
-  because a partition whose enable is low sends no flit of any kind. Both
-  dies of a link are reset together by the processor's reset controller. A
-  reset of the far die alone is out of scope and is listed as a limitation.
+  After ``rst_n``, once its link enable is set, the partition sends init
+  control flits back to back. A receiver that takes an init flit restarts its
+  expected sequence number at 0, empties its receive buffers for the link and
+  has its side send a NAK. An init flit with the NAK bit is therefore an
+  answer, and this die's receiver raises ``rx_init_ack`` for it. The restart
+  ends at the first edge, with the enable set, that takes ``rx_init_ack`` or
+  an acknowledge or NAK, because the far side sends data and control flits
+  only after its own restart. Up to and including that edge the partition
+  ignores acknowledges, NAKs and credit returns, which may still be in flight
+  from before the reset, and sends no payload. After it the partition sends no
+  init flit until ``rst_n``, and a late init flit of the far side is answered
+  by the NAK in this side's next flit. So the restart completes whichever side
+  is enabled first, and a lost init flit or answer costs only another init
+  flit. Without the restart the two ends disagreed on sequence numbers and
+  credits after ``rst_n``. Both dies of a link are reset together by the
+  processor's reset controller. A reset of the far die alone is out of scope
+  and is listed as a limitation.
 
-Nothing is sent while the PHY is down. A link that goes down and stays down
-stops all four links once its credits run out, because dispatch is in order.
-``rst_n`` is the recovery, and the link-down run expects that outcome.
+No beat is launched after the edge that first samples the PHY down, and the
+flit in progress is paused until the PHY returns. When the link enable
+falls, the flit in progress is finished and no new flit of any kind starts.
+A link that goes down and stays down stops all four links once its credits
+run out, because dispatch is in order. ``rst_n`` is the recovery, and the
+link-down run expects that outcome.
 
 
 Ordering and the filter
@@ -824,8 +838,9 @@ Risks
    * - Replay SRAM read into the transmit register in one cycle
      - Header fields are replaced by a narrow multiplexer on slot 0 only, timed
        at SS with the SRAM derate
-   * - Write latency at the limit on outer links
-     - The hub sends the first data beat with the header
+   * - A write header waiting for its second data beat
+     - The hub sends the first data beat with the header, and the header is
+       granted as the second reaches the queue head on the grant edge
    * - About 720 wires cross the queue SRAM columns on M6
      - Counted in the bus plan and checked by global route overflow at the
        partition's placement
