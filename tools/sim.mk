@@ -35,7 +35,7 @@ define reset_run
 endef
 
 .PHONY: scan-shift scan-shift-d2d_link scan-shift-d2d_top scan-shift-case reset-sim reset-sim-rtl \
-  reset-sim-netlist reset-sim-case latency-netlist map-latency
+  reset-sim-netlist reset-sim-case latency-netlist map-latency link-repairs link-repairs-netlist
 
 scan-shift: scan-shift-d2d_link scan-shift-d2d_top
 
@@ -118,3 +118,43 @@ map-latency:
 	  test $$simulated -eq 0 -a "$$(tail -1 $(MAP_LATENCY_BUILD)/sim.log)" = "BENCH PASS" || \
 	  { grep -E '^ERROR|^BENCH' $(MAP_LATENCY_BUILD)/sim.log | head -20; exit 1; }
 	@echo "map-latency: PASS"
+
+# Link protocol bench on the RTL, every case, with the clock gate's cell
+# model. LINK_REPAIRS_RTL lists the RTL in compile order and can name another
+# tree's files. The NAK figure is printed, and the run fails unless the log
+# ends in BENCH PASS.
+LINK_REPAIRS_BUILD ?= $(CHECKS_BUILD)/link_repairs
+LINK_REPAIRS_RTL ?= $(RESET_RTL)
+LINK_REPAIRS_BENCH = tb/d2d_tb_pkg.sv tb/d2d_tb_link_repairs.sv
+
+link-repairs:
+	rm -rf $(LINK_REPAIRS_BUILD) && mkdir -p $(LINK_REPAIRS_BUILD)
+	$(PYTHON) -c 'import re, sys; sys.path.insert(0, "scripts"); import netlist; \
+	  used = {cell for path in sys.argv[2:] for cell in re.findall(r"\b\w+_ASAP7_75t_\w+\b", open(path).read())}; \
+	  missing, _ = netlist.write_cell_models(used, sys.argv[1]); \
+	  missing and sys.exit(f"no cell model for {missing}")' $(LINK_REPAIRS_BUILD)/cells.v $(LINK_REPAIRS_RTL)
+	for file in $(abspath $(LINK_REPAIRS_BUILD)/cells.v $(LINK_REPAIRS_RTL) $(wildcard models/*.v) $(LINK_REPAIRS_BENCH)); do \
+	  echo $$file; done > $(LINK_REPAIRS_BUILD)/files.f
+	$(POPPY_RTL) -f $(LINK_REPAIRS_BUILD)/files.f --top tb_link_repairs +test=all > $(LINK_REPAIRS_BUILD)/sim.log 2>&1; \
+	  simulated=$$?; grep '^FIGURE nak_replay_in_replay_cycles ' $(LINK_REPAIRS_BUILD)/sim.log; \
+	  test $$simulated -eq 0 -a "$$(tail -1 $(LINK_REPAIRS_BUILD)/sim.log)" = "BENCH PASS" || \
+	  { grep '^ERROR' $(LINK_REPAIRS_BUILD)/sim.log | head -20; grep -E '^case |^BENCH' $(LINK_REPAIRS_BUILD)/sim.log; exit 1; }
+	@echo "link-repairs: PASS"
+
+# The bench's NAK cases on both levels' final netlists, in four states from X,
+# as latency-netlist runs them.
+LINK_REPAIRS_NETLIST_BUILD ?= $(CHECKS_BUILD)/link_repairs_netlist
+
+link-repairs-netlist:
+	rm -rf $(LINK_REPAIRS_NETLIST_BUILD) && mkdir -p $(LINK_REPAIRS_NETLIST_BUILD)
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import netlist; \
+	  missing, _ = netlist.write_cell_models(netlist.used_cells(netlist.read_netlists(sys.argv[2:])), sys.argv[1]); \
+	  missing and sys.exit(f"no cell model for {missing}")' $(LINK_REPAIRS_NETLIST_BUILD)/cells.v $(TOP_NETLIST) $(LINK_NETLIST)
+	for file in $(abspath $(LINK_REPAIRS_NETLIST_BUILD)/cells.v $(wildcard models/*.v) rtl/d2d_pkg.sv $(LINK_NETLIST) \
+	  $(TOP_NETLIST) $(LINK_REPAIRS_BENCH)); do echo $$file; done > $(LINK_REPAIRS_NETLIST_BUILD)/files.f
+	$(POPPY_NETLIST) -f $(LINK_REPAIRS_NETLIST_BUILD)/files.f --top tb_link_repairs +test=nak_in_replay \
+	  +period_ns=$(LATENCY_PERIOD_NS) > $(LINK_REPAIRS_NETLIST_BUILD)/sim.log 2>&1; \
+	  simulated=$$?; grep '^FIGURE nak_replay_in_replay_cycles ' $(LINK_REPAIRS_NETLIST_BUILD)/sim.log; \
+	  test $$simulated -eq 0 -a "$$(tail -1 $(LINK_REPAIRS_NETLIST_BUILD)/sim.log)" = "BENCH PASS" || \
+	  { grep '^ERROR' $(LINK_REPAIRS_NETLIST_BUILD)/sim.log | head -20; grep -E '^case |^BENCH' $(LINK_REPAIRS_NETLIST_BUILD)/sim.log; exit 1; }
+	@echo "link-repairs-netlist: PASS"
