@@ -68,6 +68,7 @@ ci-checks:
 	$(PYTHON) tests/test_views.py
 	$(MAKE) --no-print-directory test-checks
 	$(MAKE) --no-print-directory map-latency
+	$(MAKE) --no-print-directory link-repairs
 
 # starting utilization of the partition, on the floorplan that ci-d2d_link writes
 ci-early: check-utilization
@@ -92,7 +93,8 @@ signoff-d2d_top:
 
 signoff-checks:
 	status=0; \
-	for check in scan-shift reset-sim check-targets check-spares top-flat top-bus-plan check-views latency-netlist map-latency; do \
+	for check in scan-shift reset-sim check-targets check-spares top-flat top-bus-plan check-views latency-netlist \
+	  link-repairs-netlist map-latency link-repairs; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
