@@ -144,6 +144,9 @@ module tb_link_repairs;
   // sideband of the link under test; the other links stay disabled
   int link = 1;
 
+  // link under test from the next rst_n on, -1 to keep it
+  int next_link = -1;
+
   logic       side_phy_up = 1'b1;
   logic       side_ack_valid = 1'b0;
   logic [7:0] side_ack_seq = 8'd0;
@@ -396,6 +399,54 @@ module tb_link_repairs;
   logic [1023:0] copy_bits [256];
   longint copy_launch [256][4];
 
+  // Fields owed to the reverse link and keep-alives that have fallen due.
+  // Each can start a control flit from the edge after owed_start, and stays
+  // owed until a complete flit whose beat 0 left at owed_carrier or later.
+  // A field taken at edge t is in the header of a beat 0 that leaves at t+2
+  // or later, and in the trailer of a flit whose beat 0 leaves at t-1 or
+  // later. A keep-alive also ends with the one control flit that it starts.
+  localparam int OWED_CARRY = 2;
+
+  longint owed_start [$];
+  longint owed_carrier [$];
+  bit owed_keepalive [$];
+  longint keepalive_base = 0;
+
+  function automatic void owe(longint start, longint carrier, bit keepalive = 0);
+    owed_start.push_back(start);
+    owed_carrier.push_back(carrier);
+    owed_keepalive.push_back(keepalive);
+  endfunction
+
+  function automatic void owed_delete(int i);
+    owed_start.delete(i);
+    owed_carrier.delete(i);
+    owed_keepalive.delete(i);
+  endfunction
+
+  function automatic void owed_carried(longint launch);
+    for (int i = owed_start.size() - 1; i >= 0; i--) begin
+      if (launch >= owed_carrier[i]) begin
+        owed_delete(i);
+      end
+    end
+  endfunction
+
+  // The timer restarts again after each keep-alive. The due edge is known
+  // only to within the timer checks' margins, so a keep-alive counts as owed
+  // from the earliest edge and is carried only by a flit after the latest.
+  function automatic void keepalive_step();
+    longint base;
+    if (!restart_over) begin
+      return;
+    end
+    base = (last_restart > keepalive_base) ? last_restart : keepalive_base;
+    if (cycle >= base + REPLAY_TIMEOUT - TIMER_EARLY) begin
+      owe(base + REPLAY_TIMEOUT - TIMER_EARLY, base + REPLAY_TIMEOUT + TIMER_LATE + OWED_CARRY, 1);
+      keepalive_base = base + REPLAY_TIMEOUT;
+    end
+  endfunction
+
   function automatic int outstanding_count();
     return (highest - acked_upto) & 255;
   endfunction
@@ -643,6 +694,33 @@ module tb_link_repairs;
     error($sformatf("flit %0d is neither the next new flit nor in the replay window (newest %0d)", seq, highest));
   endfunction
 
+  // a control flit needs an owed field or a keep-alive
+  function automatic void control_called(int index);
+    longint launch;
+    string last;
+    launch = flits[index].launch[0];
+    foreach (owed_start[i]) begin
+      if (owed_start[i] < launch && !owed_keepalive[i]) begin
+        return;
+      end
+    end
+    foreach (owed_start[i]) begin
+      if (owed_start[i] < launch) begin
+        owed_delete(i);
+        return;
+      end
+    end
+    last = "nothing since rst_n";
+    for (int i = index - 1; i >= 0; i--) begin
+      if (flits[i].beats == 4) begin
+        last = $sformatf("the last complete flit, %s, started at %0d", flit_name(i), flits[i].launch[0]);
+        break;
+      end
+    end
+    error($sformatf("control flit at %0d with nothing owed to the reverse link and no keep-alive due (%s)", launch,
+                    last));
+  endfunction
+
   function automatic void flit_started(int index);
     logic [63:0] header;
     header = flits[index].beat[0][63:0];
@@ -667,6 +745,7 @@ module tb_link_repairs;
       void'(resolve_naks(index));
     end else if (flits[index].kind == KIND_CONTROL_FLIT) begin
       void'(resolve_naks(index));
+      control_called(index);
     end else begin
       data_sent = 1;
       data_flit_started(index);
@@ -689,6 +768,7 @@ module tb_link_repairs;
     flits[index].credit0 = int'(trailer[21:14]);
     flits[index].credit1 = int'(trailer[29:22]);
     seq = flits[index].seq;
+    owed_carried(flits[index].launch[0]);
     crc = flit_crc(flits[index].beat[0], flits[index].beat[1], flits[index].beat[2], flits[index].beat[3]);
     if (crc !== trailer[63:32]) begin
       error($sformatf("%s has CRC %h, expected %h", flit_name(index), trailer[63:32], crc));
@@ -856,15 +936,20 @@ module tb_link_repairs;
         EVENT_REV_ACK: begin
           side_rev_ack_valid <= 1'b1;
           side_rev_ack_seq <= 8'(event_value[i]);
+          owe(taken, taken + OWED_CARRY);
         end
         EVENT_REV_NAK: begin
           side_rev_nak <= 1'b1;
+          owe(taken, taken + OWED_CARRY);
         end
         EVENT_REV_CREDIT: begin
           side_rev_vc0_credit <= 3'(event_value[i] % 8);
           side_rev_vc1_credit <= 3'(event_value[i] / 8);
           rev_total0 = (rev_total0 + event_value[i] % 8) & 255;
           rev_total1 = (rev_total1 + event_value[i] / 8) & 255;
+          if (event_value[i] != 0) begin
+            owe(taken, taken + OWED_CARRY);
+          end
         end
         EVENT_INIT_ACK: begin
           side_init_ack <= 1'b1;
@@ -1488,6 +1573,10 @@ module tb_link_repairs;
     rev_total0 = 0;
     rev_total1 = 0;
     enable_on = 0;
+    owed_start.delete();
+    owed_carrier.delete();
+    owed_keepalive.delete();
+    keepalive_base = 0;
   endfunction
 
   function automatic void observe();
@@ -1595,6 +1684,7 @@ module tb_link_repairs;
       end
       observe();
       apply_taken();
+      keepalive_step();
       if (mode == MODE_SCRIPT) begin
         script_step();
       end else begin
@@ -1611,6 +1701,9 @@ module tb_link_repairs;
   task automatic reset_both();
     @(negedge clk);
     rst_n = 1'b0;
+    if (next_link >= 0) begin
+      link = next_link;
+    end
     sb_reset_epoch();
     config_reset_enable();
     request_queue.delete();
@@ -2447,7 +2540,7 @@ module tb_link_repairs;
       restart_failed_runs++;
     end
     if (verbose || error_count != errors_before) begin
-      setting = $sformatf("far enable %0d cycles after this side's, channel %0d", delay, channel);
+      setting = $sformatf("link %0d, far enable %0d cycles after this side's, channel %0d", link, delay, channel);
       if (near_lost != 0 || near_answer_lost) begin
         setting = {setting, $sformatf(", init flits corrupted here %0b", near_lost)};
         if (near_answer_lost) begin
@@ -2543,6 +2636,96 @@ module tb_link_repairs;
     end_case(start);
   endtask
 
+  // the restart on each link in turn, the far die enabled first with stale
+  // sideband, then 100 cycles after this side
+  task automatic case_restart_every_link();
+    int home;
+    longint start;
+    start = cycle;
+    begin_case("restart_every_link");
+    home = link;
+    for (int n = 0; n < 4; n++) begin
+      next_link = n;
+      restart_run(-100, 4, 0, 0, 0, 0, 1, 1);
+      restart_run(100, 4, 0, 0, 0, 0, 0, 1);
+    end
+    next_link = home;
+    end_case(start);
+  endtask
+
+  // ------------------------------------------------------------------
+  // rst_n in mid-traffic with fields owed
+
+  // Flits are outstanding, and an acknowledge, a NAK request and credits of
+  // this die's receiver wait behind a PHY that is down when rst_n comes. After
+  // the restart only the NAK for the scripted far side's init flit is owed.
+  task automatic case_reset_owed();
+    int ids [$];
+    int guard;
+    int control;
+    longint start;
+    start = cycle;
+    begin_case("reset_owed");
+    bring_up();
+    script_hold_acks = 1;
+    for (int k = 0; k < 40; k++) begin
+      ids.push_back(send_read());
+    end
+    guard = 0;
+    while (outstanding_count() < 4 && guard < 200) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (outstanding_count() < 4) begin
+      error($sformatf("only %0d flits outstanding before rst_n", outstanding_count()));
+    end
+    post(EVENT_PHY, 0, cycle + 1);
+    post(EVENT_REV_ACK, 9, cycle + 4);
+    post(EVENT_REV_NAK, 0, cycle + 4);
+    post(EVENT_REV_CREDIT, 3 + 8 * 2, cycle + 4);
+    wait_cycles(10);
+    note($sformatf("rst_n with %0d flits outstanding, and acknowledge 9, a NAK and credits 3 and 2 owed",
+                   outstanding_count()));
+
+    reset_both();
+    mode = MODE_SCRIPT;
+    program_map();
+    set_enable(1);
+    guard = 0;
+    while (!restart_over && guard < 300) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (!restart_over) begin
+      error("the link restart did not end");
+      end_case(start);
+      return;
+    end
+    wait_cycles(200);
+
+    // nothing freed here since rst_n
+    control = 0;
+    foreach (flits[i]) begin
+      if (flits[i].beats == 4 && (flits[i].credit0 != 0 || flits[i].credit1 != 0)) begin
+        error($sformatf("%s at %0d carries credit counts %0d and %0d, with none freed since rst_n", flit_name(i),
+                        flits[i].launch[0], flits[i].credit0, flits[i].credit1));
+      end
+      if (flits[i].kind == KIND_CONTROL_FLIT) begin
+        control++;
+      end
+    end
+    note($sformatf("%0d init flits, the restart over at %0d, then %0d control flits in 200 cycles", init_sent,
+                   restart_end, control));
+
+    ids.delete();
+    for (int k = 0; k < 4; k++) begin
+      ids.push_back(send_read());
+    end
+    wait_delivered(ids, 300, "reads after rst_n");
+    wait_cycles(100);
+    end_case(start);
+  endtask
+
   // ------------------------------------------------------------------
 
   function automatic bit selected(string name, string group);
@@ -2624,6 +2807,14 @@ module tb_link_repairs;
     end
     if (selected("restart_loss_sweep", "restart")) begin
       case_restart_loss_sweep();
+      known = 1;
+    end
+    if (selected("restart_every_link", "restart")) begin
+      case_restart_every_link();
+      known = 1;
+    end
+    if (selected("reset_owed", "reset_owed")) begin
+      case_reset_owed();
       known = 1;
     end
     if (!known) begin
