@@ -51,3 +51,22 @@ model = ["models/fakeram7_256x34.v"]
 [[retimed]]
 registers = ["u_packer.beat_data", "u_packer.grant_retired", "u_transmit.crc_state", "u_transmit.tx_data"]
 reason = "next states rebuilt by synthesis from reachable states; proved equal from reset by the flow's equivalence check"
+
+# link protocol bench on the whole top, every case in one run
+[[extra_bench]]
+top = "tb_link_repairs"
+files = [
+  "rtl/common/d2d_sram_map.sv",
+  "rtl/hub/d2d_hub.sv",
+  "rtl/hub/d2d_hub_ahb.sv",
+  "rtl/hub/d2d_hub_credits.sv",
+  "rtl/hub/d2d_hub_dispatch.sv",
+  "rtl/hub/d2d_hub_filter.sv",
+  "rtl/hub/d2d_hub_ingress.sv",
+  "rtl/hub/d2d_hub_queue.sv",
+  "rtl/hub/d2d_hub_write_buffer.sv",
+  "rtl/d2d_top.sv",
+  "tb/d2d_tb_pkg.sv",
+  "tb/d2d_tb_link_repairs.sv",
+]
+plusargs = ["+test=all"]

@@ -44,11 +44,17 @@ report = "$build/signoff/d2d_link/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the hub's scan flops are swapped in and stitched by location in the layout flow, between scan_in[3:0] and the scan inputs of u_link1"
+reason = "the layout flow swaps the hub's scan flops in and stitches them by location at the end of every chain, after u_link0 (chains 0 to 3) or u_link3 (chains 4 to 7), so they drive scan_out[7:0]; scan_in[7:0] reach u_link1 and u_link2 as in the RTL"
 
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "bit 1 of HTRANS alone tells a NONSEQ or SEQ transfer from IDLE or BUSY, and the slave treats SEQ as NONSEQ and BUSY as IDLE"
+
+# link protocol bench, every case in one run
+[[extra_bench]]
+top = "tb_link_repairs"
+files = ["tb/d2d_tb_pkg.sv", "tb/d2d_tb_link_repairs.sv"]
+plusargs = ["+test=all"]
