@@ -1,15 +1,18 @@
 Protocol models
 ===============
 
-The replay and ordering rules of the link are checked in two Murphi models
-before the packer, replay and filter RTL is final. The message model follows
-requests and flits through one link in both directions, from the hub's
-ordering filter to the far side's memory, over a channel that corrupts flits.
-The packer model follows the partition cycle by cycle, from its input register
-through the class queues, the slot grant, beat assembly and the transmit
-register, with the replay buffer behind it. Both are explicit-state models
-checked with Rumur. Both are small on purpose, and every size is the smallest
-at which requests still meet on one line, one credit pool or one replay slot.
+The replay and ordering rules of the link are checked in three Murphi models.
+The message model follows requests and flits through one link in both
+directions, from the hub's ordering filter to the far side's memory, over a
+channel that corrupts flits. The packer model follows the partition cycle by
+cycle, from its input register through the class queues, the slot grant, beat
+assembly and the transmit register, with the replay buffer and its reader
+behind it. The restart model follows the link restart of both dies, from the
+link enables to the end of each side's restart, over channels that lose or
+corrupt flits. All three are explicit-state models checked with Rumur. They
+are small on purpose, and every size is the smallest at which requests still
+meet on one line, one credit pool or one replay slot, or at which an init flit
+can still meet a data flit.
 
 The models are in ``model/murphi``. ``run.sh`` checks them, and ``make model``
 calls it. It needs the Debian package ``rumur`` and gcc, and it builds in
@@ -101,6 +104,13 @@ side holding a write header without its data, a read ordered behind a write,
 a NAK during a flit being built, both windows full, reads waiting for VC0
 credit, a full window with write data still owed, and a corrupted flit.
 
+Flits are whole messages here, so a NAK that arrives during a replay restarts
+it from the named flit before the next flit goes out. That is the rule of the
+repaired replay reader, which the packer model checks beat by beat. A repeated
+flit sets the acknowledge owed like a new one. The timer fires only in quiet
+states and has no count, so the model does not check which acknowledges
+restart it, and the link enable is not modelled.
+
 Packer pipeline model
 ---------------------
 
@@ -109,8 +119,11 @@ inputs of the next cycle: a request from the hub (read, write header or
 ordered read), a write data beat, an acknowledge or NAK of a flit that has
 been sent, credit returns of either VC, and an acknowledge owed to the far
 side. The edge takes them into the partition input register and the receive
-sideband registers, so a NAK acts one edge after it is registered, as in the
-specification's timing.
+sideband registers. A NAK is taken at the next edge, which registers the
+replay request, and the replay reader acts on that request one edge later, as
+in the RTL. The far side acknowledges a flit, by an acknowledge or by a NAK
+naming a later flit, from the second edge after its trailer left (see
+Decisions and findings, item 11).
 
 The pipeline follows the plan's stages.
 
@@ -150,11 +163,26 @@ configuration            NAKs   owed            second data beat, at most
 ``packer_data_lag_one``  1      1               1
 ======================== ====== =============== ==========================
 
-On a NAK the flit whose beat 0 is already on the port is finished. A flit
-whose beat 0 is still in G or A is held there, and control beats behind the
-NAK are dropped. The replay reads the single-port SRAM one beat a cycle, from
-the named flit up to the first flit not yet on the port, and the held flit
-follows with its own sequence number.
+On a NAK the flit in progress, whose beat 0 left the port at or before the
+edge that registered the NAK, is finished, and the named flit follows with no
+flit between. A new flit whose beat 0 is still in G or A is held there, and a
+control flit that has not started is dropped. A control flit on the port goes
+on until the first replayed beat cuts it. The reader reads the single-port
+SRAM one beat a cycle, from the named flit up to the first flit not yet on the
+port, and holds each stored beat for the port one edge after reading it. The
+held flit follows the replay with its own sequence number.
+
+A NAK taken during a replay is handled in the reader. No stored beat 0 leaves
+in the cycle after a NAK is registered, while the request is still being
+registered, and a stored beat 0 that has not left is dropped when a request is
+pending, so that the reader reads the named flit instead. The replayed flit on
+the port is finished and the named flit follows at once. As in the RTL, both
+holds apply to every registered NAK, also one that is not taken, and so does
+the hold on a new flit's beat 0.
+
+A flit carries what is owed to the far side when its header leaves. An
+acknowledge that becomes owed after that, a repeated one too, stays owed after
+the flit's trailer.
 
 Properties of the packer model:
 
@@ -172,6 +200,10 @@ valid mask                                                the trailer's mask equ
                                                           monitor saw since ``sof``
 data flits are never cut                                  a ``sof`` may end only a control flit
 order within a class                                      reads, and VC1 requests, leave in dispatch order
+the named flit follows the flit in progress               after a NAK is taken, the next flit to start on
+                                                          the port is the replay of the named flit, or of
+                                                          the first flit left if an acknowledge has freed
+                                                          the named one
 single-port replay SRAM                                   no edge both writes and reads it
 write release                                             a write is released once, by the credit of its
                                                           last data slot
@@ -188,11 +220,125 @@ no deadlock                                               from every state, a st
 
 A request is unloaded when it enters an empty queue head, nothing else is
 queued for VC1, no write data is owed, no replay is pending and the window has
-room. A control flit in progress does not count as load. The three bounds are
-tight: runs with each one lowered by one cycle must fail. Cover statements
-make the run fail unless the model holds a flit behind a replay, takes a NAK
-with a data flit on the port, cuts a control flit, continues write data in the
-next flit, fills a queue SRAM, and times an unloaded read and write.
+room, and no NAK is registered while it waits. A control flit in progress does
+not count as load. The three bounds are tight: runs with each one lowered by
+one cycle must fail. Cover statements make the run fail unless the model holds
+a flit behind a replay, takes a NAK with a data flit on the port, cuts a
+control flit, continues write data in the next flit, fills a queue SRAM, times
+an unloaded read and write, and keeps an acknowledge owed across a flit. With
+two NAKs they also ask for a NAK taken during a replay, a stored beat 0 held in
+the cycle of a NAK, and a stored beat 0 dropped for a pending request.
+
+Restart model
+-------------
+
+Side 0 is this die and side 1 the far die, and both follow the rules of the
+interface specification, sections "Link protocol" and "Link restart", with the
+far-side receiver duties of *Barberton-D2D integration notes*, "Far-side
+receiver". Each side has its partition and its receiver of the other side's
+flits.
+
+========================= ==================================================
+state of one side         values
+========================= ==================================================
+restart                   disabled (never enabled since reset), restarting,
+                          ended
+link enable               set and cleared at any time, in any order,
+                          without limit
+NAK owed                  set by this side's receiver, cleared by the next
+                          flit this side sends
+data flits sent           0 up to the model's limit
+receiver                  no init flit seen yet, or restarted, with the
+                          expected sequence number
+========================= ==================================================
+
+Once enabled, a restarting side sends init flits, each with the NAK bit if a
+NAK is owed. A side whose restart has ended sends data flits, new ones or ones
+sent before, and control flits at any time while enabled, each with the NAK
+bit if a NAK is owed. Control flits stand for every reason to send one,
+acknowledges, credit returns and the keep-alive among them. A disabled side
+sends nothing. Each channel holds the flits of one direction in order, and
+any flit can be lost, or can reach the receiver with a bad CRC.
+
+A receiver that gets an init flit with a good CRC restarts: its expected
+sequence number becomes 0 and its side owes a NAK. An init flit with the NAK
+bit is also an answer (``rx_init_ack``). Any other good flit gives its fields
+to the receiving side (``rx_ack_valid`` or ``rx_nak_valid``), and a data flit
+is accepted when it carries the expected sequence number. A flit that is
+ahead, or has a bad CRC, makes the side owe a NAK, but only once the receiver
+has restarted. A side's restart ends on an answer or on fields, and only while
+its link is enabled.
+
+The sizes are cut down as follows.
+
+======================================= ============ ===============
+quantity                                design       restart model
+======================================= ============ ===============
+data flits sent by each side            any          2
+sequence numbers                        256          2
+flits in flight in each direction       any          2
+lost or corrupted flits                 any          any
+======================================= ============ ===============
+
+Two configurations are checked.
+
+============================== ================= ==================
+configuration                  data flits, each   flits in flight,
+                               side               each direction
+============================== ================= ==================
+``restart``                    2                  2
+``restart_three_in_flight``    1                  3
+============================== ================= ==================
+
+Properties of the restart model:
+
+========================================================= ================================================
+property                                                  how it is checked
+========================================================= ================================================
+a receiver never restarts after it has accepted a data    an init flit that reaches a receiver which has
+flit                                                      accepted a data flit is an error
+data is accepted in sequence from 0                       each accepted data flit carries the number of
+                                                          data flits its receiver accepted before it
+a restart ends only after the far receiver has restarted  when a side's restart ends, the far receiver
+on one of this side's init flits                          must have restarted
+no flit reaches a receiver that does not expect it        a data or control flit that reaches a receiver
+                                                          with no init flit seen is an error
+the restart always completes                              from every state, a state can be reached in
+                                                          which both restarts have ended with both links
+                                                          enabled
+========================================================= ================================================
+
+The liveness property may set a cleared enable on its way, since an enable
+held low keeps its side's restart from ending. Cover statements make the run
+fail unless the model ends one restart while the other goes on, has an init
+flit on its way to a side whose restart has ended, lets such a side owe a NAK
+while the far side still restarts, lets a side that still restarts accept
+data, accepts every data flit in both
+directions, restarts a receiver while its own side is disabled, and clears an
+enable both during and after a restart.
+
+Rules of the repaired link partition
+------------------------------------
+
+Besides the restart, four rules of the link partition were changed in the
+RTL. *Barberton-D2D interface* states them in "Link protocol" and "Link enable
+and status". The table says how each model treats them.
+
+=============================== ======================== ============================ ======================
+rule                            message model            packer model                 restart model
+=============================== ======================== ============================ ======================
+the replay timer restarts only  not modelled, the timer  not modelled, there is no    not modelled
+on an acknowledge or NAK that   fires only in quiet      timer
+is taken                        states
+every acknowledge that the      a repeated flit sets the an acknowledge owed after a  control flits may go
+receiver reports is owed, a     acknowledge owed         flit's header has left stays at any time
+repeat too                                               owed
+a NAK taken during a replay     flits are whole, so the  the reader holds and drops   not modelled
+finishes the flit on the port,  replay restarts before   stored beats 0, and a
+then the named flit follows     the next flit            property checks the order
+a disabled link finishes the    not modelled             not modelled                 flits are sent whole
+flit in progress
+=============================== ======================== ============================ ======================
 
 Results
 -------
@@ -203,35 +349,55 @@ finish in five minutes, and so must all configurations of one model together.
 ================================== =============== ============== ==========
 run                                model           states         seconds
 ================================== =============== ============== ==========
-``link_both_directions``           message         7,374,125      149
-``link_three_requests``            message         788,985        10
-``link_two_errors``                message         1,491,142      23
-``packer``                         packer          1,767,757      58
-``packer_two_naks``                packer          945,218        26
-``packer_data_lag_one``            packer          1,624,541      51
+``link_both_directions``           message         7,374,125      184
+``link_three_requests``            message         788,985        14
+``link_two_errors``                message         1,491,142      27
+``packer``                         packer          1,659,067      74
+``packer_two_naks``                packer          738,408        30
+``packer_data_lag_one``            packer          1,514,588      62
+``restart``                        restart         517,933        8
+``restart_three_in_flight``        restart         919,185        17
 ================================== =============== ============== ==========
 
-The message model took 182 seconds in all and the packer model 135, on a
-machine shared with other jobs. Every property above holds in every configuration. With three requests and
-one corrupted flit the message model passed too, but took 195 seconds for
-10.9 million states, so ``run.sh`` runs three requests without errors.
+The message model took 225 seconds in all, the packer model 166 and the
+restart model 25, on a machine shared with other jobs. Every property above
+holds in every configuration. With three requests and one corrupted flit the
+message model passed too, but took 195 seconds for 10.9 million states, so
+``run.sh`` runs three requests without errors. The packer model with two NAKs and one owed acknowledge passed as well,
+with 5,687,394 states in 229 seconds, and so did the restart model with two
+data flits and three flits in flight, with 14,668,961 states in 259 seconds.
+Neither fits into five minutes with the other configurations of its model.
 
 To show that the properties can fail, ``run.sh`` also checks copies of the
 models with one rule broken or one bound lowered, and each must fail with the
-named message.
+named message. The three copies of the replay reader run with two NAKs.
 
-============================================ ==================================================
-broken copy                                  failure
-============================================ ==================================================
-release at the write header's credit         a write not yet performed is no longer pending
-timer without the keep-alive control flit    liveness: credits and a write release lost
-no control flit while the window is full     liveness: both sides wait with acknowledges owed
-packer releases at the write header          write released before its last data slot
-packer aborts the flit on the port at a NAK  data flit cut short
-replay read while the NAKed flit drains      replay SRAM read and write in one edge
-read bound of 2, write bound of 4, NAK       the bound is exceeded
-bound of 4
-============================================ ==================================================
+================================================ ==================================================
+broken copy                                      failure
+================================================ ==================================================
+release at the write header's credit             a write not yet performed is no longer pending
+timer without the keep-alive control flit        liveness: credits and a write release lost
+no control flit while the window is full         liveness: both sides wait with acknowledges owed
+packer releases at the write header              write released before its last data slot
+packer aborts the flit on the port at a NAK      data flit cut short
+replay read while the NAKed flit drains          replay SRAM read and write in one edge
+reader takes a request at its next flit          a flit between the flit in progress and the
+boundary, as before the repair                   named flit
+stored beat 0 leaves in the cycle after a NAK    a flit between the flit in progress and the
+                                                 named flit
+stored beat 0 kept while a request is pending    a flit between the flit in progress and the
+                                                 named flit
+read bound of 2, write bound of 4, NAK bound     the bound is exceeded
+of 4
+restart ends on any init flit of the far side    restart ended before the far receiver restarted
+receiver takes the fields of init flits          restart ended before the far receiver restarted
+receiver asks for a NAK before its first init    restart ended before the far receiver restarted
+flit
+late init flit answered with an init flit        receiver restarted after accepting a data flit
+receiver accepts a data flit ahead of the        data flit accepted out of sequence
+expected one
+restart ends only on an answer                   liveness: one side waits for an answer for ever
+================================================ ==================================================
 
 The copy without control flits at a full window deadlocks in the model only
 because its timer waits for a quiet link. In the design the replay timer would
@@ -274,10 +440,11 @@ and what the interface specification should say.
    only the replay is skipped.
 
 5. **The flit in progress.** For a NAK, this is the flit whose beat 0 left
-   the port at or before the edge that registered the NAK. A flit whose beat
-   0 is still in G or A is held and sent after the replay under its own
-   sequence number, and the replay stops at the first flit not yet on the
-   port. A control flit is cut by the replay like any data flit.
+   the port at or before the edge that registered the NAK, new or replayed. A
+   flit whose beat 0 is still in G or A is held and sent after the replay
+   under its own sequence number, and the replay stops at the first flit not
+   yet on the port. A control flit on the port is cut by the first replayed
+   beat.
 
 6. **NAK latency.** The worst case is a NAK registered in the edge that puts
    beat 0 of a new flit on the port. Beats 1 to 3 leave in edges 1 to 3 and
@@ -310,23 +477,94 @@ and what the interface specification should say.
    would have used. The condition "no control flit in progress" in the
    specification's latency definition can be dropped.
 
+10. **NAK during a replay.** The old reader took a new request only at its
+    next flit boundary. The copy of the model with that reader fails: a NAK
+    for flit 0 arrives while flit 1 is on the port, and a NAK for flit 1 is
+    registered in the edge in which the replay reads the first beat of flit
+    0. That reader sends flit 0 whole and then flit 1. The repaired reader
+    holds a stored beat 0 in the cycle after a NAK is registered and drops it
+    while a request is pending, and each of the two holds alone still lets an
+    older flit through. With both, the named flit's first beat leaves 3 or 4
+    edges after a NAK taken during a replay (4 when beat 0 of a replayed flit
+    is on the port as the NAK is registered). A separate run of the
+    ``packer_two_naks`` configuration with a bound of 4 for such NAKs passed,
+    and one with 3 failed. ``run.sh`` keeps the bound of 5 for every NAK.
+
+11. **Round trip of one edge.** The RTL holds a stored beat 0 for every
+    registered NAK, also one that is not taken. Take a NAK for flit 0 while
+    beat 0 of flit 0 is on the port, and then a NAK naming the next new flit
+    (flit 1), which acknowledges flit 0, registered at edge 4. The first
+    replayed beat must wait at edge 5 and leaves at edge 6, over the limit.
+    The far side would have to acknowledge flit 0 one edge after its trailer
+    left, which no real link can do, so in the model the far side can
+    acknowledge a flit no earlier than the second edge after its trailer
+    left. The specification should
+    say that the limit assumes a round trip of two cycles or more. Holding
+    the stored beat only for a NAK that is taken would remove the case.
+
+12. **A NAK that is not taken holds new flits.** In the cycle after any NAK
+    is registered, the RTL starts no new flit. A far side sends a NAK naming
+    the next new flit after a CRC error on a control flit, for example, and
+    such a NAK delays an unloaded request by one edge. A write on an outer link whose
+    second data beat follows its header by one cycle then leaves at edge 12,
+    over the limit of 11. A copy of the model that counts such requests as
+    unloaded fails the write bound of 4 edges. The specification's latency
+    definition should exclude a NAK arriving while the request waits, or the
+    partition should hold new flits only for a NAK that is taken. The model
+    counts a request that meets any NAK as loaded.
+
+13. **Acknowledges owed during a flit.** A flit carries the acknowledge that
+    is owed when its header leaves. One that becomes owed later, a repeat of
+    the same value too, stays owed after that flit's trailer and goes in the
+    next flit. The packer model clears the owed acknowledge at a trailer
+    only when none was registered after the header.
+
+14. **Restart handshake.** The broken copies of the restart model show why
+    each rule of the handshake is needed. A restart that ends on any init
+    flit of the far side, the old meaning of ``rx_init_ack``, ends before the
+    far receiver has seen an init flit of this side, when the far side's
+    first init flit arrives before this side's reached it. The same happens
+    when a receiver takes the fields of init flits, and when a receiver asks
+    for a NAK on a bad CRC before its first init flit, because the far side's
+    next init flit then carries the NAK bit without being an answer. A side
+    that answers a late init flit with an init flit of its own restarts the
+    far receiver after it has accepted data. In the counterexample this
+    side's restart ends on the far side's answer, its first data flit ends
+    the far side's restart, and a second far init flit, sent before that,
+    then arrives and is answered with an init flit. A side whose restart ends
+    only on an answer can wait for ever once the far side's restart has ended
+    with no answer on its way, since the far side then answers with data and
+    control flits only.
+
 What the models leave out
 -------------------------
 
-The message model leaves out the link restart and init flits, the PHY going
-down, the link enable, map changes, more than one link, the hub pipeline and
-its local credits, the far side's own request payload, and the beat framing
-of flits (``sof`` and partial flits, which the packer model covers). Its timer
-only fires in quiet states. The filter has a counter per line, so aliasing and
-counter saturation are not modelled.
+The message model leaves out the link restart and init flits (the restart
+model covers them), the PHY going down, the link enable, map changes, more
+than one link, the hub pipeline and its local credits, the far side's own
+request payload, and the beat framing of flits (``sof`` and partial flits,
+which the packer model covers). Its timer only fires in quiet states and is
+never restarted. The filter has a counter per line, so aliasing and counter
+saturation are not modelled.
 
-The packer model leaves out the PHY stall, the link restart, the replay timer
-(a NAK for the oldest flit stands in for it), header and trailer field
-values, CRC, the hub side and the station. A NAK during a replay is checked
-only without owed acknowledges, to keep that run short. VC0 credits come back
-one a cycle and VC1 credits up to four at a time. At two requests the
-window never fills while write data is owed, which only the message model
-reaches.
+The packer model leaves out the PHY stall, the link enable, the link restart,
+the replay timer (a NAK for the oldest flit stands in for it), header and
+trailer field values, CRC, the hub side and the station. A disabled link
+also holds a stored beat 0 of a replay, which is not checked. A NAK during a
+replay is checked only without owed acknowledges, to keep that run short. VC0
+credits come back one a cycle and VC1 credits up to four at a time. At two
+requests the window never fills while write data is owed, which only the
+message model reaches. The far side acknowledges no flit in the edge after
+its trailer left (item 11).
+
+The restart model sends flits whole and has no clock. A flit in progress when
+the enable falls is finished in the RTL, which in the model is a flit sent
+just before. An init flit that the RTL finishes after the restart has ended
+is one sent just before the end, and one cut short by a data flit is a lost
+one. The model leaves out the acknowledge, NAK and credit values, replay
+windows, the timer, the PHY going down and a reset of one die alone. The NAK
+bit of a data or control flit has no effect in it, because the far
+transmitter's replay is covered by the other models.
 
 Test cases
 ----------
@@ -355,12 +593,13 @@ testbench should run each on the RTL and on the netlist.
 
 4. **NAK with a flit in assembly.** Register a NAK while beat 3 of one flit is
    on the port and beat 0 of the next is in beat assembly. The first
-   replayed beat must leave 2 cycles after the NAK, and the held flit must
+   replayed beat must leave 3 cycles after the NAK, and the held flit must
    follow the replay with its own sequence number and ``sof``.
 
 5. **NAK at every beat.** Repeat the NAK at each of the four beats of a data
    flit and during a control flit. The data flit on the port always finishes,
-   the control flit is cut, and ``nak_replay_cycles`` stays at most 5.
+   the control flit is cut by the first replayed beat unless it has finished
+   before, and ``nak_replay_cycles`` stays at most 5.
 
 6. **Both windows full.** The far-side model sends data flits and withholds
    acknowledges until both replay windows are full. Control flits with the
@@ -396,3 +635,32 @@ testbench should run each on the RTL and on the netlist.
     being read. In a second run, send a NAK for the flit after it. The replay
     must finish that flit and go on from the next outstanding flit, or from
     the NAK's flit, and no beat of a freed entry may be sent.
+
+13. **NAK during a replay.** During a replay of two flits, register a NAK for
+    the second one in the edge in which the first replayed beat is read, and
+    in other runs while each beat of the first replayed flit is on the port.
+    The flit on the port must finish, the named flit must follow with no
+    flit between, and its first beat must leave at most 4 cycles after the
+    NAK.
+
+14. **Acknowledge owed during a flit.** Report an acknowledge from this
+    die's receiver after the header of a flit has left, once with a new
+    value and once with the value that flit carries. In both runs a later
+    flit must carry it.
+
+15. **Restart with the enables far apart.** Enable the link on this die
+    only, keep the far side disabled for a long time, then enable it. This
+    side sends init flits throughout. Its restart must end only on an init
+    flit with the NAK bit or on a data or control flit of the far side, and
+    a far init flit without the NAK bit must not raise ``rx_init_ack``.
+
+16. **Late init flit.** End this side's restart on the far side's answer
+    while more far init flits are on their way, and lose this side's first
+    data flit. This side must answer each late init flit by the NAK bit in a
+    data or control flit, send no init flit, and the far receiver must
+    accept data from sequence number 0.
+
+17. **Enable cleared during the restart.** Clear the enable while init flits
+    are going out and deliver the far side's answer while it is low, then set
+    it again. The answer must not end the restart, and the restart must
+    complete after the enable is set.

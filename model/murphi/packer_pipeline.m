@@ -2,8 +2,9 @@
 -- Requests pass the input register, the class queues, the slot grant (G),
 -- beat assembly (A) and the transmit register (T), which writes every new data
 -- beat into the replay buffer. A NAK finishes the flit on the port, holds the
--- flits behind it and resends from the single-port replay SRAM. Between two
--- edges the hub and the far side set the inputs of the next cycle.
+-- flits behind it and resends from the single-port replay SRAM, through a
+-- reader that runs one stored beat ahead of the port. Between two edges the
+-- hub and the far side set the inputs of the next cycle.
 
 const
   REQUESTS : 2;
@@ -32,7 +33,6 @@ type
   Class : enum { READ_CLASS, WRITE_CLASS, ORDERED_CLASS };
   SlotKind : enum { EMPTY, FLIT_HEADER, FLIT_TRAILER, READ_SLOT, ORDERED_SLOT, HEADER_SLOT, DATA_SLOT };
   FlitKind : enum { DATA_FLIT, CONTROL_FLIT };
-  Mode : enum { NORMAL, DRAIN, REPLAY };
 
   -- index: 0 for a request slot, 1 to 8 for the data slots of a write
   Slot : record
@@ -110,6 +110,7 @@ var
   vc0_return : boolean;
   vc1_return : 0..4;
   owed : boolean;
+  owed_again : boolean;
 
   -- class queues
   read_queue : Queue;
@@ -135,22 +136,18 @@ var
   mask_acc : Mask;
   transmit_reg : Beat;
 
-  -- replay buffer and its control
+  -- replay buffer and reader
+  -- active: the reader holds the stored beat at pointer, read in the last edge
   replay_buffer : array [0..WINDOW-1] of array [BeatIndex] of Stored;
   base : Seq;
   next_seq : Seq;
   port_next : Seq;
   complete_next : Seq;
-  mode : Mode;
-  drain_seq : Seq;
-  read_seq : Seq;
-  read_beat : BeatIndex;
-  read_end : Seq;
-  restart_valid : boolean;
-  restart_seq : Seq;
-  sram_read_valid : boolean;
-  sram_read_seq : Seq;
-  sram_read_beat : BeatIndex;
+  request : boolean;
+  request_seq : Seq;
+  active : boolean;
+  pointer_seq : Seq;
+  pointer_beat : BeatIndex;
 
   -- port monitor
   frame_open : boolean;
@@ -265,9 +262,9 @@ begin
   return vc1_credits >= 1;
 end;
 
-function data_can_start() : boolean;
+function data_can_start(busy : boolean) : boolean;
 begin
-  return mode = NORMAL & offset(next_seq) < WINDOW
+  return !busy & offset(next_seq) < WINDOW
        & (data_left > 0 | (read_queue.head_count > 0 & vc0_credits >= 1) | vc1_head_grantable());
 end;
 
@@ -324,6 +321,7 @@ begin
   vc0_return := false;
   vc1_return := 0;
   owed := false;
+  owed_again := false;
 
   clear_queue(read_queue);
   clear_queue(header_queue);
@@ -351,16 +349,11 @@ begin
   next_seq := 0;
   port_next := 0;
   complete_next := 0;
-  mode := NORMAL;
-  undefine drain_seq;
-  undefine read_seq;
-  read_beat := 0;
-  undefine read_end;
-  restart_valid := false;
-  undefine restart_seq;
-  sram_read_valid := false;
-  undefine sram_read_seq;
-  undefine sram_read_beat;
+  request := false;
+  undefine request_seq;
+  active := false;
+  undefine pointer_seq;
+  undefine pointer_beat;
 
   frame_open := false;
   undefine frame_kind;
@@ -417,9 +410,22 @@ end;
 
 -- environment: far side and receive sideband
 
+-- A flit can be acknowledged, by an acknowledge or by a NAK naming a later
+-- flit, from the second edge after its trailer left. A real round trip is far
+-- longer. With one edge, a NAK naming the next new flit could arrive in the
+-- cycle in which the first replayed beat of an earlier NAK waits, and push
+-- that beat to 6 edges.
+function acknowledgeable() : 0..WINDOW;
+begin
+  if transmit_reg.valid & transmit_reg.kind = DATA_FLIT & !transmit_reg.replay & transmit_reg.beat = 3 then
+    return offset(complete_next) - 1;
+  end;
+  return offset(complete_next);
+end;
+
 ruleset i : 0..WINDOW-1 do
   rule "far side acknowledge"
-    !next_ack_valid & !next_nak_valid & i < offset(complete_next)
+    !next_ack_valid & !next_nak_valid & i < acknowledgeable()
   ==>
   begin
     next_ack_valid := true;
@@ -428,10 +434,10 @@ ruleset i : 0..WINDOW-1 do
 end;
 
 -- A NAK can name any flit from the oldest unacknowledged one to the one
--- after the last complete flit.
+-- after the last flit that can be acknowledged.
 ruleset i : 0..WINDOW do
   rule "far side NAK"
-    !next_ack_valid & !next_nak_valid & naks < MAX_NAKS & i <= offset(complete_next)
+    !next_ack_valid & !next_nak_valid & naks < MAX_NAKS & i <= acknowledgeable()
   ==>
   begin
     next_nak_valid := true;
@@ -612,6 +618,8 @@ procedure watch_port(t : Beat);
 begin
   if t.beat = 0 then
     assert !frame_open | frame_kind = CONTROL_FLIT "data flit cut short";
+    assert !nak_first_pending | (t.kind = DATA_FLIT & t.replay & t.seq = nak_target)
+           "flit between the flit in progress and the named flit";
     frame_open := true;
     frame_kind := t.kind;
     undefine frame_seq;
@@ -671,19 +679,32 @@ begin
 end;
 
 -- Acknowledges, including the one in a NAK, never free the flit that the
--- replay is reading. The far side acknowledges the replayed flits again.
+-- replay reads in this edge. The far side acknowledges the replayed flits
+-- again. A pending request whose flit is freed moves on to the first flit
+-- left, and the port monitor follows it.
 procedure release_through(last : Seq);
 var limit : Seq;
-var current : Seq;
 begin
+  if offset(last) >= offset(port_next) then
+    return;
+  end;
   limit := last;
-  if mode = REPLAY & (read_beat != 0 | sram_read_valid) then
-    current := (read_beat != 0 ? read_seq : sram_read_seq);
-    if offset(last) >= offset(current) then
-      limit := (current + SEQ_SPACE - 1) % SEQ_SPACE;
-    end;
+  if active & offset(last) >= offset(pointer_seq) then
+    limit := (pointer_seq + SEQ_SPACE - 1) % SEQ_SPACE;
   end;
   if offset(limit) < offset(port_next) then
+    if request & offset(request_seq) <= offset(limit) then
+      request_seq := plus(limit, 1);
+    end;
+    if nak_first_pending & offset(nak_target) <= offset(limit) then
+      if plus(limit, 1) = port_next then
+        nak_first_pending := false;
+        undefine nak_target;
+        undefine nak_age;
+      else
+        nak_target := plus(limit, 1);
+      end;
+    end;
     free_through(limit);
   end;
 end;
@@ -695,6 +716,23 @@ ruleset vc1_first : boolean do
   var t : Beat;
   var a : Beat;
   var g : Beat;
+  var busy : boolean;
+  var freeze : boolean;
+  var new_open : boolean;
+  var replay_open : boolean;
+  var control_open : boolean;
+  var ack_taken : boolean;
+  var nak_taken : boolean;
+  var blocked : boolean;
+  var discard : boolean;
+  var offer : boolean;
+  var advanced_seq : Seq;
+  var advanced_beat : BeatIndex;
+  var begin_replay : boolean;
+  var jump : boolean;
+  var finish : boolean;
+  var active_next : boolean;
+  var drop_request : boolean;
   var move_a : boolean;
   var move_g : boolean;
   var grant : boolean;
@@ -716,43 +754,136 @@ ruleset vc1_first : boolean do
       nak_age := nak_age + 1;
     end;
 
-    -- acknowledge
-    if ack_valid & offset(ack_seq) < offset(complete_next) then
-      release_through(ack_seq);
-    end;
+    -- registered state of this cycle
+    busy := request | active;
+    freeze := busy | nak_valid;
+    new_open := transmit_reg.valid & transmit_reg.kind = DATA_FLIT & !transmit_reg.replay & transmit_reg.beat < 3;
+    replay_open := transmit_reg.valid & transmit_reg.replay & transmit_reg.beat < 3;
+    control_open := transmit_reg.valid & transmit_reg.kind = CONTROL_FLIT & transmit_reg.beat < 3;
+    ack_taken := ack_valid & offset(ack_seq) < offset(complete_next);
+    nak_taken := nak_valid & offset(nak_seq) < offset(port_next);
 
-    -- NAK: finish the flit on the port, hold the flits behind it, replay
-    if nak_valid & offset(nak_seq) < offset(port_next) then
-      release_through((nak_seq + SEQ_SPACE - 1) % SEQ_SPACE);
-      nak_first_pending := true;
-      nak_target := nak_seq;
-      nak_age := 1;
+    -- replay reader
+    -- A stored beat 0 has not left yet. It waits out the cycle in which a NAK
+    -- is still being registered, and a pending request drops it, so no flit
+    -- of an older replay starts ahead of the named one.
+    blocked := active & pointer_beat = 0 & nak_valid;
+    discard := active & request & request_seq != port_next & pointer_beat = 0;
+    offer := active & !blocked & !discard;
+    undefine advanced_seq;
+    undefine advanced_beat;
+    if active then
+      advanced_seq := pointer_seq;
+      advanced_beat := pointer_beat;
+      if offer & pointer_beat = 3 then
+        advanced_seq := plus(pointer_seq, 1);
+        advanced_beat := 0;
+      elsif offer then
+        advanced_beat := pointer_beat + 1;
+      end;
+    end;
+    begin_replay := !active & request & request_seq != port_next & !new_open;
+    jump := active & request & request_seq != port_next & advanced_beat = 0;
+    finish := active & advanced_beat = 0 & (request ? request_seq = port_next : advanced_seq = port_next);
+    active_next := begin_replay | (active & !finish);
+    drop_request := request & request_seq = port_next & !active_next;
+
+    -- port monitor: a NAK counts from the edge that registered it
+    if nak_valid then
       for i : RequestId do
         undefine head_age[i];
       end;
-      if mode = REPLAY then
-        if read_beat = 0 then
-          read_seq := nak_seq;
-        else
-          restart_valid := true;
-          restart_seq := nak_seq;
+    end;
+    if nak_taken then
+      nak_first_pending := true;
+      nak_target := nak_seq;
+      nak_age := 1;
+    end;
+
+    -- transmit register
+    clear_beat(t);
+    move_a := false;
+    sram_write := false;
+    if offer then
+      assert !isundefined(replay_buffer[pointer_seq % WINDOW][pointer_beat].slots[0].kind) "replay of a freed entry";
+      t.valid := true;
+      t.kind := DATA_FLIT;
+      t.seq := pointer_seq;
+      t.beat := pointer_beat;
+      t.replay := true;
+      t.slots := replay_buffer[pointer_seq % WINDOW][pointer_beat].slots;
+      t.mask := replay_buffer[pointer_seq % WINDOW][pointer_beat].mask;
+    elsif assembly_reg.valid & assembly_reg.beat != 0 then
+      move_a := (assembly_reg.kind = DATA_FLIT ? new_open : control_open);
+    elsif assembly_reg.valid then
+      move_a := !new_open & !replay_open & !freeze;
+    end;
+    if move_a then
+      t := assembly_reg;
+    end;
+    if t.valid & t.kind = DATA_FLIT & !t.replay then
+      sram_write := true;
+      if t.beat = 0 then
+        assert t.seq = port_next "flit sent out of sequence";
+        for b : BeatIndex do
+          assert isundefined(replay_buffer[t.seq % WINDOW][b].slots[0].kind) "replay entry still owned";
         end;
-      elsif transmit_reg.valid & transmit_reg.kind = DATA_FLIT & transmit_reg.beat < 3 then
-        mode := DRAIN;
-        drain_seq := transmit_reg.seq;
-        read_seq := nak_seq;
-        read_beat := 0;
-        read_end := port_next;
-      else
-        mode := REPLAY;
-        read_seq := nak_seq;
-        read_beat := 0;
-        read_end := port_next;
+        port_next := plus(port_next, 1);
       end;
-    elsif nak_valid then
-      if nak_seq = port_next then
-        release_through((nak_seq + SEQ_SPACE - 1) % SEQ_SPACE);
+      replay_buffer[t.seq % WINDOW][t.beat].slots := t.slots;
+      if t.beat = 3 then
+        replay_buffer[t.seq % WINDOW][t.beat].mask := t.mask;
+        complete_next := plus(complete_next, 1);
       end;
+    end;
+    assert !(sram_write & active_next) "replay SRAM read and write in one edge";
+    if t.valid then
+      watch_port(t);
+    end;
+
+    -- A control flit that does not go on here ends: the replay cut it, or it
+    -- could not start behind a NAK.
+    if assembly_reg.valid & assembly_reg.kind = CONTROL_FLIT & !move_a then
+      clear_beat(assembly_reg);
+      if grant_reg.valid & grant_reg.kind = CONTROL_FLIT then
+        clear_beat(grant_reg);
+      end;
+      if flit_open & flit_kind = CONTROL_FLIT then
+        flit_open := false;
+        undefine flit_kind;
+        grant_beat := 0;
+      end;
+    end;
+
+    -- reader registers, then the request from this edge's NAK
+    if active_next & (begin_replay | jump) then
+      pointer_seq := request_seq;
+      pointer_beat := 0;
+    elsif active_next then
+      pointer_seq := advanced_seq;
+      pointer_beat := advanced_beat;
+    else
+      undefine pointer_seq;
+      undefine pointer_beat;
+    end;
+    active := active_next;
+    if begin_replay | jump | drop_request then
+      request := false;
+      undefine request_seq;
+    end;
+
+    -- acknowledge
+    if ack_taken then
+      release_through(ack_seq);
+    end;
+
+    -- NAK: frees the flits before the named one and registers the request
+    if nak_taken then
+      release_through((nak_seq + SEQ_SPACE - 1) % SEQ_SPACE);
+      request := true;
+      request_seq := nak_seq;
+    elsif nak_valid & nak_seq = port_next then
+      release_through((nak_seq + SEQ_SPACE - 1) % SEQ_SPACE);
     end;
 
     -- credits returned, in VC1 send order for the release table
@@ -779,65 +910,12 @@ ruleset vc1_first : boolean do
       end;
     end;
 
-    -- transmit register
-    clear_beat(t);
-    move_a := false;
-    sram_write := false;
-    if mode = REPLAY then
-      if sram_read_valid then
-        t.valid := true;
-        t.kind := DATA_FLIT;
-        t.seq := sram_read_seq;
-        t.beat := sram_read_beat;
-        t.replay := true;
-        assert !isundefined(replay_buffer[sram_read_seq % WINDOW][sram_read_beat].slots[0].kind) "replay of a freed entry";
-        t.slots := replay_buffer[sram_read_seq % WINDOW][sram_read_beat].slots;
-        t.mask := replay_buffer[sram_read_seq % WINDOW][sram_read_beat].mask;
-      end;
-    elsif assembly_reg.valid then
-      if mode = NORMAL | (assembly_reg.kind = DATA_FLIT & assembly_reg.seq = drain_seq & assembly_reg.beat != 0) then
-        t := assembly_reg;
-        move_a := true;
-      end;
-    end;
-    if t.valid & t.kind = DATA_FLIT & !t.replay then
-      sram_write := true;
-      if t.beat = 0 then
-        assert t.seq = port_next "flit sent out of sequence";
-        for b : BeatIndex do
-          assert isundefined(replay_buffer[t.seq % WINDOW][b].slots[0].kind) "replay entry still owned";
-        end;
-        port_next := plus(port_next, 1);
-      end;
-      replay_buffer[t.seq % WINDOW][t.beat].slots := t.slots;
-      if t.beat = 3 then
-        replay_buffer[t.seq % WINDOW][t.beat].mask := t.mask;
-        complete_next := plus(complete_next, 1);
-      end;
-    end;
-
-    -- control beats behind a NAK are dropped
-    if mode != NORMAL & assembly_reg.valid & assembly_reg.kind = CONTROL_FLIT then
-      clear_beat(assembly_reg);
-    end;
-    if mode != NORMAL & grant_reg.valid & grant_reg.kind = CONTROL_FLIT then
-      clear_beat(grant_reg);
-      flit_open := false;
-      undefine flit_kind;
-      grant_beat := 0;
-    end;
-    if mode != NORMAL & flit_open & flit_kind = CONTROL_FLIT then
-      flit_open := false;
-      undefine flit_kind;
-      grant_beat := 0;
-    end;
-
     -- beat assembly
     a := assembly_reg;
     move_g := false;
     if move_a | !assembly_reg.valid then
       clear_beat(a);
-      if grant_reg.valid & (mode = NORMAL | (mode = DRAIN & grant_reg.kind = DATA_FLIT & grant_reg.seq = drain_seq)) then
+      if grant_reg.valid then
         a := grant_reg;
         move_g := true;
         if a.beat = 0 then
@@ -858,6 +936,7 @@ ruleset vc1_first : boolean do
     end;
 
     -- slot grant
+    -- A flit already started is granted to its end, also during a replay.
     g := grant_reg;
     read_pops := 0;
     header_pops := 0;
@@ -866,8 +945,8 @@ ruleset vc1_first : boolean do
       clear_beat(g);
       grant := false;
       if flit_open & flit_kind = DATA_FLIT then
-        grant := mode = NORMAL | (mode = DRAIN & flit_seq = drain_seq);
-      elsif data_can_start() then
+        grant := true;
+      elsif data_can_start(busy) then
         flit_open := true;
         flit_kind := DATA_FLIT;
         flit_seq := next_seq;
@@ -876,7 +955,7 @@ ruleset vc1_first : boolean do
         grant := true;
       elsif flit_open & flit_kind = CONTROL_FLIT then
         grant := true;
-      elsif mode = NORMAL & owed then
+      elsif !freeze & owed then
         flit_open := true;
         flit_kind := CONTROL_FLIT;
         undefine flit_seq;
@@ -903,46 +982,12 @@ ruleset vc1_first : boolean do
       end;
     end;
 
-    -- replay reads, never in an edge that writes the single-port SRAM
-    if mode = REPLAY then
-      if read_beat = 0 & restart_valid then
-        read_seq := restart_seq;
-        restart_valid := false;
-        undefine restart_seq;
-      end;
-      if read_beat = 0 & offset(read_seq) > offset(read_end) then
-        read_seq := base;
-      end;
-      if read_seq != read_end | read_beat != 0 then
-        assert !sram_write "replay SRAM read and write in one edge";
-        sram_read_valid := true;
-        sram_read_seq := read_seq;
-        sram_read_beat := read_beat;
-        if read_beat = 3 then
-          read_beat := 0;
-          read_seq := plus(read_seq, 1);
-        else
-          read_beat := read_beat + 1;
-        end;
-      else
-        sram_read_valid := false;
-        undefine sram_read_seq;
-        undefine sram_read_beat;
-        mode := NORMAL;
-        undefine read_seq;
-        undefine read_end;
-      end;
-    elsif mode = DRAIN & t.valid & t.kind = DATA_FLIT & t.seq = drain_seq & t.beat = 3 then
-      mode := REPLAY;
-      undefine drain_seq;
-    end;
-
     -- class queues: pops, SRAM reads landing, the input register
     queue_pop(read_queue, read_pops);
     queue_pop(header_queue, header_pops);
     queue_pop(data_queue, data_pops);
 
-    unloaded := mode = NORMAL & !nak_first_pending & data_left = 0
+    unloaded := !request & !active & !nak_first_pending & data_left = 0
               & ((flit_open & flit_kind = DATA_FLIT) | offset(next_seq) < WINDOW);
 
     undefine e;
@@ -965,13 +1010,18 @@ ruleset vc1_first : boolean do
     queue_step(data_queue, input_data_valid, e, bypassed);
 
     -- pipeline registers
+    -- A flit carries what is owed when its header leaves. What becomes owed
+    -- after that, a repeated acknowledge too, stays owed past its trailer.
     assembly_reg := a;
     grant_reg := g;
     transmit_reg := t;
     if t.valid then
-      watch_port(t);
+      if t.beat = 0 then
+        owed_again := false;
+      end;
       if t.beat = 3 then
-        owed := false;
+        owed := owed_again;
+        owed_again := false;
       end;
       if t.kind = DATA_FLIT & !t.replay then
         for s : 0..3 do
@@ -1024,7 +1074,10 @@ ruleset vc1_first : boolean do
     end;
     vc1_return := next_vc1_return;
     vc1_on_link := vc1_on_link - next_vc1_return;
-    owed := owed | next_owed;
+    if next_owed then
+      owed := true;
+      owed_again := owed_again | (t.valid & t.beat < 3);
+    end;
 
     next_request_valid := false;
     undefine next_request;
@@ -1070,10 +1123,11 @@ liveness "every request sent and every write released"
 -- scenarios that must be reached, so that no property above holds vacuously
 
 cover "flit held behind a replay"
-  mode = REPLAY & assembly_reg.valid & assembly_reg.kind = DATA_FLIT & assembly_reg.beat = 0;
+  active & assembly_reg.valid & assembly_reg.kind = DATA_FLIT & assembly_reg.beat = 0;
 
 cover "NAK while a data flit is on the port"
-  mode = DRAIN;
+  request & !active & transmit_reg.valid & transmit_reg.kind = DATA_FLIT & !transmit_reg.replay
+  & transmit_reg.beat < 3;
 
 cover "control flit cut short by a data flit"
   MAX_OWED = 0
@@ -1081,7 +1135,19 @@ cover "control flit cut short by a data flit"
   & assembly_reg.valid & assembly_reg.kind = CONTROL_FLIT & assembly_reg.beat < 3;
 
 cover "NAK during a replay"
-  MAX_NAKS < 2 | (mode = REPLAY & nak_valid);
+  MAX_NAKS < 2 | (active & nak_valid);
+
+cover "NAK taken while a replay is in progress"
+  MAX_NAKS < 2 | (active & request);
+
+cover "stored beat 0 held in the cycle of a NAK"
+  MAX_NAKS < 2 | (active & nak_valid & pointer_beat = 0);
+
+cover "stored beat 0 dropped for a pending request"
+  MAX_NAKS < 2 | (active & request & request_seq != port_next & pointer_beat = 0);
+
+cover "acknowledge owed again during a flit"
+  MAX_OWED = 0 | owed_again;
 
 cover "write data continued in the next flit"
   transmit_reg.valid & transmit_reg.kind = DATA_FLIT & transmit_reg.beat = 0

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Check the Murphi models of the link protocol and the packer pipeline.
+# Check the Murphi models of the link protocol, the packer pipeline and the
+# link restart.
 #
 # Each run writes a copy of a model with some constants changed, or with one
 # rule broken on purpose, generates its verifier with rumur, compiles it and
@@ -92,7 +93,7 @@ run() {
   case $result in
     FAIL*) failures=$((failures + 1)) ;;
   esac
-  printf '%-34s %-10s %12s states %5d s  %s\n' "$name" "$model" "${states:-?}" "$seconds" "$result"
+  printf '%-40s %-15s %12s states %5d s  %s\n' "$name" "$model" "${states:-?}" "$seconds" "$result"
 }
 
 command -v rumur > /dev/null || { echo "rumur is not installed (apt package rumur)"; exit 1; }
@@ -106,6 +107,10 @@ run link_two_errors link_protocol pass - REVERSE_FLITS=0 MAX_ERRORS=2
 run packer packer_pipeline pass -
 run packer_two_naks packer_pipeline pass - MAX_NAKS=2 MAX_OWED=0
 run packer_data_lag_one packer_pipeline pass - DATA_LAG=1 WRITE_LATENCY=4
+
+# link restart
+run restart link_restart pass -
+run restart_three_in_flight link_restart pass - CHANNEL_DEPTH=3 DATA_FLITS=1
 
 # broken copies of the link model
 run broken_release_at_header link_protocol "a write not yet performed is pending in the filter" \
@@ -122,14 +127,43 @@ run broken_no_control_when_window_full link_protocol "liveness property" \
 run broken_packer_release_at_header packer_pipeline "write released before its last data slot" \
   's/mark_vc1(write_id);/mark_vc1(NO_REQUEST);/; /vc1_credits := vc1_credits - 1 - DATA_SLOTS;/{n;s/mark_vc1(NO_REQUEST);/mark_vc1(id);/}'
 run broken_packer_abort_flit packer_pipeline "data flit cut short|beat out of place" \
-  's/elsif transmit_reg.valid \& transmit_reg.kind = DATA_FLIT \& transmit_reg.beat < 3 then/elsif false then/'
+  's/^    new_open := \(.*\);$/    new_open := \1 \& !freeze;/'
 run broken_packer_read_while_draining packer_pipeline "replay SRAM read and write in one edge" \
-  '/-- replay reads/{n;s/if mode = REPLAY then/if mode != NORMAL then/}'
+  's/^    begin_replay := \(.*\) \& !new_open;$/    begin_replay := \1;/'
+run broken_packer_request_at_flit_boundary packer_pipeline "flit between the flit in progress and the named flit" \
+  's/^    blocked := .*;$/    blocked := false;/; s/^    discard := .*;$/    discard := false;/' \
+  MAX_NAKS=2 MAX_OWED=0
+run broken_packer_beat0_after_nak packer_pipeline "flit between the flit in progress and the named flit" \
+  's/^    blocked := .*;$/    blocked := false;/' \
+  MAX_NAKS=2 MAX_OWED=0
+run broken_packer_beat0_kept_for_request packer_pipeline "flit between the flit in progress and the named flit" \
+  's/^    discard := .*;$/    discard := false;/' \
+  MAX_NAKS=2 MAX_OWED=0
 run tight_packer_read_latency packer_pipeline "unloaded read over its latency" - READ_LATENCY=2
 run tight_packer_write_latency packer_pipeline "unloaded write over its latency" - WRITE_LATENCY=4
 run tight_packer_nak_latency packer_pipeline "NAK to first replayed beat over its limit" - NAK_LATENCY=4
 
-for model in link_protocol packer_pipeline; do
+# broken copies of the restart model
+run broken_restart_on_any_init link_restart "restart ended before the far receiver restarted" \
+  's/^        if f.nak then$/        if true then/'
+run broken_restart_fields_from_init link_restart "restart ended before the far receiver restarted" \
+  '/receiver restarted after accepting a data flit/a\        take_fields(r);'
+run broken_restart_nak_before_init link_restart "restart ended before the far receiver restarted" \
+  's/^    if receivers\[1 - s\].state = RESTARTED then$/    if true then/'
+# This copy marks a NAK owed for an init flit that arrives after the restart,
+# and sends that answer as an init flit instead of a control flit.
+run broken_restart_init_after_end link_restart "receiver restarted after accepting a data flit" \
+  's/^  channels : array \[Side\] of Channel;$/&\n  answer_by_init : array [Side] of boolean;/
+   s/^    channels\[s\].count := 0;$/&\n    answer_by_init[s] := false;/
+   s/^        x.state := RESTARTED;$/&\n        answer_by_init[r] := answer_by_init[r] | partitions[r].restart = ENDED;/
+   s/^    send(s, CONTROL_FLIT, 0);$/    send(s, (answer_by_init[s] ? INIT_FLIT : CONTROL_FLIT), 0);\n    answer_by_init[s] := false;/
+   s/^      send(s, DATA_FLIT, q);$/&\n      answer_by_init[s] := false;/'
+run broken_restart_accepts_ahead link_restart "data flit accepted out of sequence" \
+  's/if f.seq = x.expected then/if f.seq >= x.expected then/'
+run broken_restart_ends_only_on_answer link_restart "liveness property" \
+  '/^procedure take_fields/,/^end;/s/^  end_restart(r);$//'
+
+for model in link_protocol packer_pipeline link_restart; do
   echo "$model: ${model_seconds[$model]:-0} s in all"
   if [ "${model_seconds[$model]:-0}" -gt $model_limit ]; then
     echo "$model: over $model_limit s"
