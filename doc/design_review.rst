@@ -17,7 +17,9 @@ and ``test=resets``). It found no serious fault. Every state bit of the slave
 moves only with ``hready``, ``hreadyout``, ``hresp`` and ``hrdata`` come from
 flops, no AHB-Lite input reaches a map SRAM pin without a register, and each
 map access costs the request path one cycle. It found three minor faults, T2
-to T4, which are fixed in the documents.
+to T4, which are fixed in the documents. A reading of the link partition
+against the interface specification after release 2.4 found U1 to U7, which
+release 2.5 repairs.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,8 @@ to T4, which are fixed in the documents.
        if it is new, and the named flit follows with no flit between, also
        during a replay. The first replayed beat still leaves within 5
        cycles.
-     - ``test=nak``, Murphi packer pipeline model, Murphi message model
+     - ``test=nak``, link protocol bench, Murphi packer pipeline model,
+       Murphi message model
    * - S2
      - A write's header leaves the far side's VC1 buffer while the far side
        holds its data. The header's credit comes back, the filter releases the
@@ -190,7 +193,7 @@ to T4, which are fixed in the documents.
        status. An acknowledge or NAK that is ignored, such as a repeated
        acknowledge in the far side's keep-alives, leaves it running.
        Receivers discard duplicates and acknowledge them again.
-     - ``test=timer``, Murphi message model
+     - ``test=timer``, link protocol bench, Murphi message model
    * - S6
      - ``rst_n`` is asserted in mid-traffic. The partition restarts at
        sequence 0 with 64 credits, while the far receiver still expects the
@@ -204,7 +207,7 @@ to T4, which are fixed in the documents.
        up to that edge and sending no payload. A reset of the far die alone
        is out of scope, because both dies of a link are reset together, and
        it is listed as a limitation.
-     - ``test=resets``
+     - ``test=resets``, link protocol bench, Murphi link restart model
    * - T1
      - A map read drives the map SRAM's address from ``ahb_haddr`` on the edge
        that samples the address phase, and a map write its data from
@@ -250,6 +253,61 @@ to T4, which are fixed in the documents.
      - The integration notes (section "Scan") say that software writes the
        map again after a scan test.
      - none; a documented limitation
+   * - U1
+     - Flit 1 and the far side's NAK for it are lost, and every later far
+       flit acknowledges flit 0 again. Each ignored acknowledge restarted the
+       replay timer, so flit 1 was never resent and the window stayed full.
+     - high
+     - The timer restarts only on an acknowledge or NAK that is taken, and
+       when a data flit is sent with none outstanding.
+     - link protocol bench (``timer_ignored_ack``, ``timer_lost_replay``)
+   * - U2
+     - An idle link loses the control flit that carries a credit return. The
+       far side's keep-alives arrive as acknowledges of no outstanding flit
+       and restarted the timer, so this side's keep-alive never left.
+     - high
+     - As U1. An idle link sends its keep-alive every 1024 cycles whatever
+       arrives.
+     - link protocol bench (``keepalive_credit``)
+   * - U3
+     - The far side loses this side's acknowledge of flit S and replays S.
+       This die's receiver reports the acknowledge of S again, and the
+       partition dropped it because the value had not changed.
+     - medium
+     - Every ``rx_rev_ack_valid`` pulse is owed, a repeat too.
+     - link protocol bench (``repeat_ack``)
+   * - U4
+     - A NAK taken during a replay let the next flit of the old replay go out
+       whole before the named one, which left 6 cycles after the NAK.
+     - medium
+     - A stored beat 0 that has not left is dropped for the new request, so
+       the named flit follows the flit in progress within 5 cycles.
+     - link protocol bench (``nak_replay_beat``, ``nak_after_timer``,
+       ``nak_phy_pause``, ``nak_second``), also on the final netlists
+   * - U5
+     - The link enable falls after beat 0 of a flit has left. The enable
+       paused the flit like a PHY drop, and its other beats left only when
+       the enable was set again.
+     - medium
+     - A disabled link finishes the flit in progress and starts none.
+     - link protocol bench (``enable_mid_flit``)
+   * - U6
+     - The far die is enabled first, or an init flit of this side is lost.
+       A far init flit raised ``rx_init_ack`` here and ended the restart
+       although the far side had received no init flit of this side, which
+       then sent init flits for ever.
+     - high
+     - An init flit with the NAK bit is the answer that raises
+       ``rx_init_ack``. The restart ends, with the link enabled, on an answer
+       or on a data or control flit of the far side, and no init flit
+       follows it.
+     - link protocol bench (``restart_*`` cases), Murphi link restart model
+   * - U7
+     - The top's sign-off configuration listed ``scan_in*`` as rewired by the
+       layout flow, with a reason that the flow does not bear out.
+     - low
+     - Only ``scan_out*`` is listed, with the flow's own reason.
+     - sign-off of ``d2d_top``
 
 Reading of the documents against release 2.3
 --------------------------------------------

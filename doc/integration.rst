@@ -368,15 +368,23 @@ Latency
 ~~~~~~~
 
 The testbench measures both latencies on the final netlists of both levels
-together (``make latency-netlist``), as on the RTL:
+together (``make latency-netlist``), as on the RTL, and the link protocol
+bench measures NAKs taken during a replay (``make link-repairs`` and ``make
+link-repairs-netlist``). The figures are those of the release 2.5 run:
 
 =============================== ============ ============ =====
 figure                          RTL          netlists     limit
 =============================== ============ ============ =====
 request latency, inner links    9 cycles     9 cycles     11
 request latency, outer links    10 cycles    10 cycles    11
-NAK to first replayed beat      5 cycles     5 cycles     5
+NAK to first replayed beat,     5 cycles     5 cycles     5
+worst of a NAK in idle or new
+traffic and during a replay
 =============================== ============ ============ =====
+
+The NAK figure counts the edges from the one that takes the NAK to the one
+that launches the named flit's beat 0, leaving out edges that sample
+``rx_phy_up`` low.
 
 The outer links (``u_link0``, ``u_link3``) take one cycle more for the
 feedthrough station in the inner partition.

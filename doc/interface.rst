@@ -167,7 +167,8 @@ Latency and throughput
 Request latency is counted in clock edges from the edge at which the fabric
 port takes the request (edge 0) to the edge that launches the beat holding
 its slot on ``lnkN_tx_data``, with queues empty, link credits available, the
-replay window not full and no map access in flight. For a write, the slot is
+replay window not full, no map access in flight and no NAK on the link's
+sideband while the request is in the partition. For a write, the slot is
 its request slot, and a write whose two data beats were taken no later than
 its request leaves at the same edge as a read. A control flit in progress
 does not delay the request, because it is cut short.
@@ -190,7 +191,9 @@ link's request leaves at edge 11 at most. A map write followed by a map read
 whose address phase is the write's last data cycle puts two SRAM edges in a
 row, and a request taken at the write's E1 meets both, so on an outer link its
 beat leaves at edge 12. The map latency bench (``tb/d2d_tb_map_latency.sv``)
-measures every offset.
+measures every offset. A NAK that the sideband register takes, even one that
+is ignored, keeps a new flit from starting in the next cycle, so a request
+that meets it can leave one edge later, an outer link's write at edge 12.
 
 Flits
 ~~~~~
@@ -262,7 +265,8 @@ stored in the replay buffer as it is sent.
   held and sent after the replay under its own sequence number. A control
   flit in progress may be finished or cut short by the replay. The first
   replayed beat leaves at most 5 cycles after the edge at which the sideband
-  register takes the NAK.
+  register takes the NAK. This holds when no acknowledge or NAK of a flit is
+  taken earlier than two edges after its trailer left, as on any PHY.
 * A replayed flit carries the current acknowledge, NAK and credit fields, not
   those it had when first sent, and its CRC is computed again. The payload,
   valid mask and sequence number are as first sent.
