@@ -6,7 +6,7 @@
 # so that sign-off reads it with build set to it.
 
 ECO ?=
-ECO_RELEASE := 2.4
+ECO_RELEASE := 2.5
 ECO_SUMS := eco/base-$(ECO_RELEASE).sha256
 # 1 accepts a base other than the release's, and the variant says so
 ECO_TRIAL_BASE ?= 0
@@ -99,13 +99,17 @@ eco-top-timing:
 
 # Both levels' trial patches, each signed off in its own folder, and the top
 # timed on the patched partition. Each level's steps stop at the first that
-# fails, and the target fails if any did.
+# fails, and the target fails if any did. The patches were written for
+# release 2.4's databases, so the base check holds them to that release's
+# sums, and they run on a build of its commit alone.
+ECO_TRIAL_RELEASE := 2.4
+
 eco-trial:
 	status=0; \
-	{ $(MAKE) eco-metal-d2d_link ECO=trial_d2d_link && \
+	{ $(MAKE) eco-metal-d2d_link ECO=trial_d2d_link ECO_RELEASE=$(ECO_TRIAL_RELEASE) && \
 	  $(MAKE) eco-signoff-d2d_link ECO=trial_d2d_link && \
 	  $(MAKE) eco-top-timing ECO=trial_d2d_link; } || status=1; \
-	{ $(MAKE) eco-metal-d2d_top ECO=trial_d2d_top && \
+	{ $(MAKE) eco-metal-d2d_top ECO=trial_d2d_top ECO_RELEASE=$(ECO_TRIAL_RELEASE) && \
 	  $(MAKE) eco-signoff-d2d_top ECO=trial_d2d_top; } || status=1; \
 	exit $$status
 
