@@ -10,7 +10,12 @@ starts from a level's final release database, sources the patch
 (*Link partition floorplan and flow*, section "Metal-only ECOs"). This
 record is the trial of the stage on release 2.4 (commit ``d979e49``), one
 timing patch at each level. It is not a release, and it is not part of
-``make signoff``.
+``make signoff``. Release 2.5 changed both layouts, so the trial
+patches, which name release 2.4's cells and nets, run on a build of
+``6ddead6`` alone, and ``make eco-trial`` holds them to release 2.4's sums.
+On release 2.5's databases (``runs/release_2.5.rst``) ``make eco-refusal``
+passed again: the stage refused the patch that moves a cell and a base whose
+sums differ.
 
 The base
 --------

@@ -114,3 +114,5 @@ release24_link,d2d_link,signoff,49.0,0.0,9.1,0,0,6901,d979e49,release 2.4 at 833
 release24_top,d2d_top,signoff,17.0,0.0,8.1,0,0,37715,d979e49,release 2.4 at 833 ps: SIGNOFF PASS; 62 spare groups (2.69%; farthest 17.0 um); every own check passes incl. the spare check; no global-route overflow; flat +20.6 ps setup and +4.4 ps hold; 909 ps timing run passes
 eco_trial_link,d2d_link,signoff,49.0,0.0,9.9,0,0,6901,a9c03c8,metal-only ECO trial on release 2.4 (runs/eco_trial.rst): spare_19_buf ahead of u_read_queue.head0[57]/SI; 0 cells added/removed/moved/resized; 3 nets rerouted; SIGNOFF PASS d2d_link_eco with frozen; top and flat timing pass on its views
 eco_trial_top,d2d_top,signoff,17.0,0.0,8.2,0,0,37715,a9c03c8,metal-only ECO trial on release 2.4: spare_17_buf ahead of u_hub.u_write_buffer.beats_written[3]/SI; 0 cells added/removed/moved/resized; 3 nets rerouted; SIGNOFF PASS d2d_top_eco with frozen
+release25_link,d2d_link,signoff,30.8,0.0,10.5,0,0,6901,f4b41d8,release 2.5 at 833 ps (link protocol repaired): SIGNOFF PASS; 20 spare groups (1.16%; farthest 16.0 um); no global-route overflow at the end of each step; drop VDD 0.36% VSS 0.35%; mutants 29 of 30 with the link protocol bench
+release25_top,d2d_top,signoff,3.6,0.0,7.7,1,0,37715,f4b41d8,release 2.5 at 833 ps: SIGNOFF PASS; 59 spare groups (2.59%; farthest 16.5 um); every own check passes incl. the link protocol bench on RTL and netlists (NAK during replay 5 cycles); 1 track of global-route overflow cleared by detailed routing; flat +11.1/+6.6 ps; 909 ps timing run passes
