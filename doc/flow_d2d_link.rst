@@ -292,7 +292,7 @@ the inner copy's station, up to 40 um from its west edge. Inside, 384 ps at
 833 ps (422 ps at 909 ps) reach from the pin to the register, which covers an
 input buffer and 40 um of M6 with room.
 
-Flat timing of the release 2.4 run (``runs/release_2.4.rst``, at 833 ps)
+Flat timing of the release 2.5 run (``runs/release_2.5.rst``, at 833 ps)
 gives each copy's worst figure outside the partition, in ps in ``func``,
 against the budgets of both modes. Columns 0 to 3 are ``u_link0`` to
 ``u_link3``. The table is written by ``scripts/budget_table.py`` from that
@@ -302,23 +302,23 @@ run's flat timing logs. In ``shift`` every figure stays under 2.2 ns against
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 bundle              dir func shift 0 SS 1 SS 2 SS 3 SS 0 FF 1 FF 2 FF 3 FF
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
-``hub_*``           inp 422  3000  260  214  235  252  126  100  105  117
-``hub_*``           out 422  3000  300  272  314  309  136  139  163  145
-``ftin_*``          inp 422  3000  -    248  230  -    -    119  119  -
-``ftin_*``          out 422  3000  -    244  304  -    -    125  152  -
-``ftout_*``         inp 422  3000  -    251  260  -    -    119  128  -
-``ftout_*``         out 422  3000  -    343  335  -    -    159  151  -
-``tx_*``            out 430  3000  401  402  405  413  383  384  384  392
-``rx_*``            inp 490  3000  450  449  446  438  429  428  427  419
-``rst_n``           inp 300  3000  175  113  127  144  78   47   58   67
-``cfg_link_enable`` inp 450  3000  360  257  221  294  185  132  108  141
-``scan_in*``        inp 500  3000  250  491  487  223  125  472  472  106
-``scan_out*``       out 450  3000  197  328  304  211  98   158  142  106
+``hub_*``           inp 422  3000  283  238  232  290  131  111  115  129
+``hub_*``           out 422  3000  282  251  293  281  137  127  154  141
+``ftin_*``          inp 422  3000  -    300  219  -    -    140  105  -
+``ftin_*``          out 422  3000  -    262  300  -    -    130  153  -
+``ftout_*``         inp 422  3000  -    252  244  -    -    124  125  -
+``ftout_*``         out 422  3000  -    312  324  -    -    166  168  -
+``tx_*``            out 430  3000  392  395  406  396  377  379  382  382
+``rx_*``            inp 490  3000  450  447  437  447  429  426  424  424
+``rst_n``           inp 300  3000  163  138  126  174  83   69   58   77
+``cfg_link_enable`` inp 450  3000  391  335  266  384  204  159  134  179
+``scan_in*``        inp 500  3000  261  485  481  264  121  470  468  117
+``scan_out*``       out 450  3000  180  337  366  198  89   163  165  102
 =================== === ==== ===== ==== ==== ==== ==== ==== ==== ==== ====
 
 Every bundle holds in all four placements. The tightest are the inner
-copies' scan inputs (491 ps against 500, 491.4 ps in the log) and the
-transmit outputs (413 ps against 430). The receive inputs need at most
+copies' scan inputs (485 ps against 500, 485.5 ps in the log) and the
+transmit outputs (406 ps against 430). The receive inputs need at most
 450 ps against 490. A dash marks a bundle that no
 path uses in that copy: the outer copies' feedthrough is tied off. The
 1.1 GHz grade's budgets (460 ps on the bus ports, 520 ps on the receive
@@ -490,7 +490,9 @@ two vertical edges stayed a track over at M3 and M5 reserves of 0.12 and
 edges, the east pins and the band's rows. At 0.08 the first route and both
 repairs ended with no overflow in the flow's placement and with another
 seed, and a third seed kept one track after timing repair
-(``runs/d2d_link_route.rst``, "Release 2.4: the spare groups"). Every layout has routed with no violation in 40 to
+(``runs/d2d_link_route.rst``, "Release 2.4: the spare groups"). The
+repaired partition of release 2.5 needed 23 extra passes at the first route
+and ended each step with no overflow. Every layout has routed with no violation in 40 to
 100 s on eight threads. The rest of the flow runs on four.
 
 ECO and finishing
@@ -536,9 +538,9 @@ a patch in ``eco/`` applied to a copy, so ``make signoff`` at the release
 commit rebuilds the release databases from committed files; the layout
 repeats exactly at the pinned thread counts (``THREADS=4``, and 8 for
 detailed routing). The stage checks the base against
-``eco/base-2.4.sha256``, the SHA-256 of each level's final DEF (comment and
+``eco/base-2.5.sha256``, the SHA-256 of each level's final DEF (comment and
 date lines left out) and final netlist from the release run of
-``d979e49``, which ``runs/release_2.4.rst`` also lists, and refuses another
+``f4b41d8``, which ``runs/release_2.5.rst`` also lists, and refuses another
 base unless ``ECO_TRIAL_BASE=1`` names it a trial. ``make eco-refusal``
 shows both refusals.
 
@@ -551,7 +553,10 @@ is unchanged. Equivalence then runs against the synthesis netlist. A patch
 of the partition lands in all four copies, so the top's timing and flat
 timing are run again on the patched partition's views (``make
 eco-top-timing ECO=NAME``). ``make eco-trial`` runs the trial patch of each
-level (``runs/eco_trial.rst``); it is not part of ``make signoff``.
+level (``runs/eco_trial.rst``); it is not part of ``make signoff``. The
+patches name cells of release 2.4's layout, so the target holds them to
+``eco/base-2.4.sha256`` and runs on a build of that release's flow and RTL
+(``6ddead6``) alone.
 
 Views for the top
 -----------------
@@ -578,20 +583,21 @@ Sign-off
 --------
 
 ``make signoff-d2d_link`` rebuilds the layout and the views and runs the
-whole sign-off into ``build/GRADE/signoff/d2d_link``. The release 2.4 run at
-833 ps gave SIGNOFF PASS with 29 checks passed, and these figures:
+whole sign-off into ``build/GRADE/signoff/d2d_link``. The release 2.5 run at
+833 ps gave SIGNOFF PASS with 28 checks passed (lock not applicable in its
+clone), and these figures:
 
 =================================== ==================
 figure                              value
 =================================== ==================
-worst setup slack                   +49.0 ps
-worst hold slack                    +9.1 ps
-mean clock arrival at SS, skew      326.3 ps, 35.3 ps
-skew of the port registers          17.9 ps
+worst setup slack                   +30.8 ps
+worst hold slack                    +10.5 ps
+mean clock arrival at SS, skew      279.0 ps, 27.5 ps
+skew of the port registers          20.5 ps
 static drop, VDD and VSS            0.36% and 0.35%
-power, workload at SS               58.8 mW
-wire length                         184,436 um on M2 to M6
-cell area, cells placed             2,459.5 um2, 16,977 cells (240 spare)
+power, workload at SS               58.7 mW
+wire length                         181,065 um on M2 to M6
+cell area, cells placed             2,448.0 um2, 17,258 cells (240 spare)
 router violations, DRC, LVS         0, clean, clean
 =================================== ==================
 
@@ -604,12 +610,12 @@ Open items
   (``runs/d2d_link_route.rst``, trials A48 to A59). With the spare groups
   and M3 and M5 at 0.08, one of three placement seeds kept one track after
   the timing repair (trial A67).
-* 2,061 cells in the 3.9 um strip between the queue columns and the 2.2 um
-  strip east of them lie in rows too short for a group, up to 38.2 um from
+* 1,993 cells in the 3.9 um strip between the queue columns and the 2.2 um
+  strip east of them lie in rows too short for a group, up to 40.8 um from
   one (the spare report lists them). A group in two rows would fit the
   3.9 um strip.
-* The spare flops are sinks of the tree, and the mean clock arrival at SS
-  rose from 294.4 to 326.3 ps in release 2.4.
+* The spare flops are sinks of the tree. The mean clock arrival at SS rose
+  from 294.4 to 326.3 ps in release 2.4 and is 279.0 ps in release 2.5.
 * The replay SRAM's write data comes from the CRC logic, in parallel with the
   transmit register, so the CRC tree must reach both the south strip and the
   replay SRAM's pins in one cycle. Writing the SRAM from the transmit register

@@ -459,6 +459,16 @@ cells (744 of them spare, 24.3% LVT), no overflow at the first route or
 after either repair, a mean clock arrival of 548.2 ps at SS and a drop of
 1.92% on VDD and 1.89% on VSS.
 
+Release 2.5 (``runs/release_2.5.rst``) runs the same flow on the repaired
+partition's views. Its placement and tree came out new: 59 spare groups
+(708 cells) among 22,822 placed cells, a mean clock arrival of 508.8 ps at
+SS with 37.4 ps of skew, and one track of global-route overflow on one
+vertical edge near (156, 33) um at the first route and after each repair,
+which the detailed router cleared. Sign-off at 833 ps gave +3.6 ps of setup,
+on the ``fab_req`` inputs through their hold buffers into the ingress
+register, and +7.7 ps of hold; the drop stayed at 1.92% and 1.89%, and
+909 ps gave +79.6 ps of setup.
+
 Running it
 ----------
 
