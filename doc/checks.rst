@@ -158,7 +158,10 @@ both levels' final netlists together, with the kit's cell models and the SRAM
 models of ``models/``, in four states from an unknown start. It reads the
 bench's figures from the logs and fails above the specification's 11 and 5
 cycles, when a run doesn't end in ``BENCH PASS``, or when a figure is
-missing.
+missing. ``make link-repairs-netlist`` runs the link protocol bench's NAK
+cases (NAKs taken during a replay) on the same netlists in the same way; the
+bench itself fails above 5 cycles, and the target fails unless the log ends
+in ``BENCH PASS``. On release 2.4's RTL the same cases fail.
 
 Make targets
 ------------
@@ -177,6 +180,8 @@ target                              runs
                                     (``tools/handoff.mk``)
 ``latency-netlist``                 the bench's latency and NAK runs on both final
                                     netlists
+``link-repairs-netlist``            the link protocol bench's NAK cases on both
+                                    final netlists
 =================================== ==================================================
 
 The netlists default to ``build/NAME/final/NAME.v`` and the top's DEF to
