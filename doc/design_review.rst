@@ -300,7 +300,7 @@ release 2.5 repairs.
      - An init flit with the NAK bit is the answer that raises
        ``rx_init_ack``. The restart ends, with the link enabled, on an answer
        or on a data or control flit of the far side, and no init flit
-       follows it.
+       starts after the edge that follows it.
      - link protocol bench (``restart_*`` cases), Murphi link restart model
    * - U7
      - The top's sign-off configuration listed ``scan_in*`` as rewired by the

@@ -111,7 +111,8 @@ short, it must:
   so that the next flit back, an init flit or not, carries the NAK bit,
 * take no field from an init flit, and until the first init flit with a
   good CRC after ``rst_n`` take no other flit and ask for no NAK,
-* send no init flit after its own restart has ended, until ``rst_n``.
+* start no init flit after the edge that follows the end of its own
+  restart, until ``rst_n``.
 
 This die's receiver has the same duties, and it raises ``rx_init_ack`` only
 for an init flit with the NAK bit set and a good CRC.

@@ -167,10 +167,10 @@ Latency and throughput
 Request latency is counted in clock edges from the edge at which the fabric
 port takes the request (edge 0) to the edge that launches the beat holding
 its slot on ``lnkN_tx_data``, with queues empty, link credits available, the
-replay window not full, no map access in flight and no NAK on the link's
-sideband while the request is in the partition. For a write, the slot is
-its request slot, and a write whose two data beats were taken no later than
-its request leaves at the same edge as a read. A control flit in progress
+replay window not full, no map access in flight and no replay while the
+request is in the partition. For a write, the slot is its request slot, and a
+write whose two data beats were taken no later than its request leaves at the
+same edge as a read. A control flit in progress
 does not delay the request, because it is cut short.
 
 ============ ============================ =========================
@@ -191,9 +191,9 @@ link's request leaves at edge 11 at most. A map write followed by a map read
 whose address phase is the write's last data cycle puts two SRAM edges in a
 row, and a request taken at the write's E1 meets both, so on an outer link its
 beat leaves at edge 12. The map latency bench (``tb/d2d_tb_map_latency.sv``)
-measures every offset. A NAK that the sideband register takes, even one that
-is ignored, keeps a new flit from starting in the next cycle, so a request
-that meets it can leave one edge later, an outer link's write at edge 12.
+measures every offset. A NAK that replays nothing still keeps a new flit from
+starting in the next cycle, so a request that meets it can leave one edge
+later: at edge 10 on an inner link and 11 on an outer one, a write as a read.
 
 Flits
 ~~~~~
@@ -263,10 +263,11 @@ stored in the replay buffer as it is sent.
   finished, then flits N onwards are sent again from the replay buffer, in
   order, then new flits follow. A flit still being granted or assembled is
   held and sent after the replay under its own sequence number. A control
-  flit in progress may be finished or cut short by the replay. The first
-  replayed beat leaves at most 5 cycles after the edge at which the sideband
-  register takes the NAK. This holds when no acknowledge or NAK of a flit is
-  taken earlier than two edges after its trailer left, as on any PHY.
+  flit in progress may be finished or cut short by the replay. The named
+  flit's first beat leaves at most 5 cycles after the edge at which the
+  sideband register takes the NAK, unless an acknowledge frees that flit
+  first. This holds when no acknowledge or NAK of a flit is taken earlier
+  than two edges after its trailer left, as on any PHY.
 * A replayed flit carries the current acknowledge, NAK and credit fields, not
   those it had when first sent, and its CRC is computed again. The payload,
   valid mask and sequence number are as first sent.
@@ -339,9 +340,10 @@ control flit, which the far side sends only once its own restart has ended.
 Up to and including that edge the partition ignores acknowledges, NAKs and
 credit returns and sends no data flit, and these signals don't end the
 restart while the link is disabled. The ``rx_rev_`` signals are taken at any
-time. After the restart the partition sends no init flit until ``rst_n``. An
-init flit that the far side still sends is answered by the NAK in this side's
-next data or control flit, which ends the far side's restart. So the restart
+time. An init flit can still start at the edge after the one that ends the
+restart, and none after it until ``rst_n``. An init flit that the far side
+still sends is answered by the NAK in this side's next data or control flit,
+which ends the far side's restart. So the restart
 completes on both sides whichever side is enabled first, however far apart the
 enables are, and a lost init flit or answer costs only a resend. The link is
 up, as the status shows, once the restart has ended and ``rx_phy_up`` is high.

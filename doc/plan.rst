@@ -370,10 +370,10 @@ Link restart
   ends at the first edge, with the enable set, that takes ``rx_init_ack`` or
   an acknowledge or NAK, because the far side sends data and control flits
   only after its own restart. Up to and including that edge the partition
-  ignores acknowledges, NAKs and credit returns, which may still be in flight
-  from before the reset, and sends no payload. After it the partition sends no
-  init flit until ``rst_n``, and a late init flit of the far side is answered
-  by the NAK in this side's next flit. So the restart completes whichever side
+  ignores acknowledges, NAKs and credit returns and sends no payload. An init
+  flit can still start at the edge after that one, and none after it until
+  ``rst_n``, and a late init flit of the far side is answered by the NAK in
+  this side's next flit. So the restart completes whichever side
   is enabled first, and a lost init flit or answer costs only another init
   flit. Without the restart the two ends disagreed on sequence numbers and
   credits after ``rst_n``. Both dies of a link are reset together by the

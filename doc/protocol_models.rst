@@ -505,13 +505,12 @@ and what the interface specification should say.
 12. **A NAK that is not taken holds new flits.** In the cycle after any NAK
     is registered, the RTL starts no new flit. A far side sends a NAK naming
     the next new flit after a CRC error on a control flit, for example, and
-    such a NAK delays an unloaded request by one edge. A write on an outer link whose
-    second data beat follows its header by one cycle then leaves at edge 12,
-    over the limit of 11. A copy of the model that counts such requests as
-    unloaded fails the write bound of 4 edges. The specification's latency
-    definition should exclude a NAK arriving while the request waits, or the
-    partition should hold new flits only for a NAK that is taken. The model
-    counts a request that meets any NAK as loaded.
+    such a NAK delays an unloaded request by one edge, to edge 10 on an inner
+    link and 11 on an outer one, a write as a read, within the limit of 11.
+    A copy of the model that counts such requests as unloaded fails the
+    write bound of 4 edges. The specification's latency definition excludes
+    a replay, and gives these figures for a NAK that replays nothing. The
+    model counts a request that meets any NAK as loaded.
 
 13. **Acknowledges owed during a flit.** A flit carries the acknowledge that
     is owed when its header leaves. One that becomes owed later, a repeat of
@@ -559,12 +558,12 @@ its trailer left (item 11).
 
 The restart model sends flits whole and has no clock. A flit in progress when
 the enable falls is finished in the RTL, which in the model is a flit sent
-just before. An init flit that the RTL finishes after the restart has ended
-is one sent just before the end, and one cut short by a data flit is a lost
-one. The model leaves out the acknowledge, NAK and credit values, replay
-windows, the timer, the PHY going down and a reset of one die alone. The NAK
-bit of a data or control flit has no effect in it, because the far
-transmitter's replay is covered by the other models.
+just before. An init flit that the RTL starts at the edge after the restart
+has ended, or finishes after it, is one sent just before the end, and one cut
+short by a data flit is a lost one. The model leaves out the acknowledge, NAK
+and credit values, replay windows, the timer, the PHY going down and a reset
+of one die alone. The NAK bit of a data or control flit has no effect in it,
+because the far transmitter's replay is covered by the other models.
 
 Test cases
 ----------
@@ -657,8 +656,9 @@ testbench should run each on the RTL and on the netlist.
 16. **Late init flit.** End this side's restart on the far side's answer
     while more far init flits are on their way, and lose this side's first
     data flit. This side must answer each late init flit by the NAK bit in a
-    data or control flit, send no init flit, and the far receiver must
-    accept data from sequence number 0.
+    data or control flit, start no init flit after the edge that follows its
+    restart's end, and the far receiver must accept data from sequence
+    number 0.
 
 17. **Enable cleared during the restart.** Clear the enable while init flits
     are going out and deliver the far side's answer while it is low, then set
